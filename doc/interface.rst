@@ -1,0 +1,173 @@
+Savusavu-XTC interface
+======================
+
+This is what is seen at the ports and registers of ``xtc``. The function
+behind them is in *Savusavu-XTC specification*.
+
+Ports
+-----
+
+==================  ===  ====  =====  ==========  ===============================================
+Port                Dir  Bits  Edge   Clock       Use
+==================  ===  ====  =====  ==========  ===============================================
+``clk``             in   1     north              core clock
+``rst_n``           in   1     south  async       core reset, active low
+``apb_clk``         in   1     south              APB clock
+``apb_rst_n``       in   1     south  async       APB reset, active low
+``pix_in_data``     in   30    west   clk         {red, green, blue}, 10 bits each
+``pix_in_valid``    in   1     west   clk         pixel present
+``pix_in_sof``      in   1     west   clk         first pixel of a frame
+``pix_in_eol``      in   1     west   clk         last pixel of a line
+``pix_in_ready``    out  1     west   clk         pixel accepted when valid and ready are high
+``pix_out_data``    out  30    east   clk         {red, green, blue}
+``pix_out_valid``   out  1     east   clk
+``pix_out_sof``     out  1     east   clk
+``pix_out_eol``     out  1     east   clk
+``pix_out_ready``   in   1     east   clk
+``eye_word``        in   16    north  clk         eye bin in bits 15:10, eye offset in 9:0
+``eye_valid``       in   1     north  clk         the word is accepted in every cycle it is high
+``apb_psel``        in   1     south  apb_clk     APB3
+``apb_penable``     in   1     south  apb_clk
+``apb_pwrite``      in   1     south  apb_clk
+``apb_paddr``       in   12    south  apb_clk     byte address, bits 1:0 ignored
+``apb_pwdata``      in   32    south  apb_clk
+``apb_prdata``      out  32    south  apb_clk
+``apb_pready``      out  1     south  apb_clk
+``apb_pslverr``     out  1     south  apb_clk
+``test_mode``       in   1     south  static      1 in scan modes
+``scan_en``         in   1     south  clk         shift enable, on every clock gate
+``scan_in``         in   16    south  clk         chain inputs
+``scan_out``        out  16    south  clk         chain outputs, 0 in the RTL
+==================  ===  ====  =====  ==========  ===============================================
+
+Pixel streams
+-------------
+
+Both streams use valid and ready. A pixel moves in every cycle in which both
+are high. Once ``pix_out_valid`` is high, the pixel and its markers stay until
+they are taken. ``pix_in_ready`` comes straight from a register.
+``pix_out_ready`` acts on the output register in the same cycle.
+
+``pix_in_ready`` is low during a core reset and for the 4 cycles after it, and
+while the next input line would need a bank whose words the read side has yet
+to fetch. With the output always ready and lines sent back to back, it stays
+high and the output delivers one pixel per cycle from its first pixel on.
+
+``pix_out_valid`` is low during a core reset. The output order is the input
+order. No pixel is lost or repeated whatever ``pix_out_ready`` does.
+
+The eye word has no ready. A word applies to output line N when it is
+accepted up to and including the cycle in which the first pixel of input line
+N is accepted, and to line N + 1 when later. Of several, the last wins. After
+a core reset the eye bin and offset are 0.
+
+APB
+---
+
+APB3 with 32-bit data. Every transfer has a setup and an access phase, and the
+access phase lasts until ``apb_pready`` is high. Register state lives in the
+core domain, so every access is carried to the core and answered from there.
+An access takes about 4 APB cycles with ``clk`` at its full rate.
+
+``apb_pslverr`` is high with ``apb_pready`` when:
+
+- the address is not in the register map (a write is ignored, a read gives 0),
+- a write to COLUMNS is outside 12 to 480 (the register keeps its value),
+- the core is in reset, as the APB side sees it (nothing is written and a read
+  gives 0).
+
+During an APB reset ``apb_pready`` is low, and the core ignores requests.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit words. Bits not listed read 0 and are
+ignored on writes. WO registers read 0 without an error.
+
+Configuration
+~~~~~~~~~~~~~
+
+=======  ================  ====  =====  ===========  ==================================================
+Address  Name              Type  Bits   Reset        Meaning
+=======  ================  ====  =====  ===========  ==================================================
+0x000    ID                RO    31:0   0x58544301   identifies the block
+0x008    COLUMNS           RW    8:0    480          source columns per view, C, 12 to 480
+0x00C    PHASE_ORIGIN      RW    19:0   0            lens phase of subpixel 0 of row 0
+0x010    PHASE_STEP        RW    19:0   0            lens phase step per subpixel
+0x014    ROW_STEP          RW    19:0   0            lens phase step per row (slant)
+0x018    STATUS            W1C   0      0            FRAMING_ERROR: a marker was off its column
+                           RO    1      0            KERNEL_BUSY: a kernel write waits for its slot
+0x01C    EYE               RO    15:0   0            last accepted eye word
+=======  ================  ====  =====  ===========  ==================================================
+
+Per color
+~~~~~~~~~
+
+Color c (0 red, 1 green, 2 blue) has its block at 0x100 + 0x100 c.
+
+======================  =============  ====  ==============================================
+Offset                  Name           Type  Fields
+======================  =============  ====  ==============================================
+0x00 + 4j, j = 0 .. 15  DEGAMMA[j]     WO    base 11:0, slope 23:16
+0x40 + 4j, j = 0 .. 15  REGAMMA[j]     WO    base 9:0, slope 23:16
+0x80                    KERNEL_TAPS    WO    t[-2] 7:0, t[-1] 15:8, t[0] 23:16, t[+1] 31:24
+0x84                    KERNEL_GAINS   WO    t[+2] 7:0, step 15:8, clip gain 23:16
+0x88                    KERNEL_WRITE   WO    index 9:0, {eye bin, lens phase}
+======================  =============  ====  ==============================================
+
+The tables reset to the identity pair given in the specification. The staged
+kernel entry is not reset, and a core reset drops a staged or pending entry.
+
+Kernel writes
+~~~~~~~~~~~~~
+
+KERNEL_TAPS and KERNEL_GAINS stage an entry in the lane of their color.
+KERNEL_WRITE commits it to the given index. Its APB transfer completes once
+the read side has given the commit its slot, which is at most 16 cycles after
+the commit reaches the read side plus the transport, so the next staging
+write cannot overtake it. The commit reaches the kernel SRAM of the index's
+quarter in a pixel slot:
+
+- when the quarter is not the one of the line being read, or no line is being
+  read, in the next slot,
+- otherwise in the next slot in which no pixel is started, and after 16 cycles
+  without one, in a slot from which the read side withholds one pixel.
+
+Every pixel started after the commit's slot uses the new entry and every
+pixel started before it the old one. A withheld pixel costs the output one
+cycle, and nothing else changes.
+
+Where requests meet
+-------------------
+
+=======================================  ============================================================
+Case                                     Outcome
+=======================================  ============================================================
+kernel write against kernel read,        the write waits for a slot with no read, for 16 cycles at
+same quarter                             most, then takes a withheld pixel's slot; pixels before the
+                                         slot see the old entry and all later ones the new
+kernel write against kernel read,        the write goes in the next slot; reads are not disturbed
+other quarter
+line buffer write against read           never meet: input and read side use different banks
+bank hand-over                           a bank goes to the next input line when the read side has
+                                         fetched its line's last word; ``pix_in_ready`` is low only
+                                         until then
+eye word against line start              a word accepted up to and including the cycle of line N's
+                                         first pixel applies to all of output line N; later ones to
+                                         N + 1; the last one wins
+configuration write against a frame      COLUMNS, PHASE_ORIGIN, PHASE_STEP and ROW_STEP are latched by
+in flight                                each line at its first input pixel; a write completed before
+                                         that cycle applies to the line, a write still in progress
+                                         then applies to that line or the next (the order is free)
+table write against pixels in flight     each subpixel uses either the old or the new entry, and once
+                                         one subpixel of that color uses the new entry every later
+                                         one does; a write completed before a line's first output
+                                         pixel starts applies to the whole line
+APB access against a core reset          ends with PSLVERR = 1 once the APB side sees the core in
+                                         reset; a write in progress when the core reset starts may or
+                                         may not take effect, and the reset clears it anyway
+APB access against an APB reset          dropped; the core ignores requests during the reset and
+                                         neither replays nor invents an access afterwards
+access in the first cycle after          carried out normally
+either reset
+=======================================  ============================================================

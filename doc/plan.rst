@@ -1,0 +1,434 @@
+Savusavu-XTC specification
+==========================
+
+Savusavu-XTC removes view crosstalk in an eye-tracked autostereoscopic 4K
+monitor. The host renders eight views side by side on every line. For each
+output subpixel the block picks a source view, a source column and a lens
+phase, reads the codes of all eight views at that column, and solves the
+five-tap leakage system around the subpixel's own view by a fixed number of
+projected-Jacobi iterations. It accepts and delivers one pixel per cycle at
+1.475 GHz in ASAP7. The block is one flat level, ``xtc``, in a 5:1 outline
+between the eye-tracking processor (north) and the frame-buffer controller
+(south).
+
+Ports, registers and the outcome of every conflict are in the interface
+description (*Savusavu-XTC interface*). This document gives the function,
+the number formats, the structure and the physical plan.
+
+Function
+--------
+
+Lines and columns
+~~~~~~~~~~~~~~~~~
+
+``COLUMNS`` (C, 12 to 480, 480 for the panel) is the number of source columns
+per view. An input line has 8C pixels. Input column i belongs to view i / C at
+source column i mod C. An output line also has 8C pixels, and output line N is
+computed from input line N alone. Output pixel x (0 to 8C - 1) reads source
+column s = x / 8 (integer division), so the source column never moves back and
+advances by at most one per pixel.
+
+A pixel is three 10-bit codes, {red, green, blue} from bit 29 down. Each color
+is handled by its own lane with its own tables and kernels. Color index c is 0
+for red, 1 for green and 2 for blue.
+
+View mapper
+~~~~~~~~~~~
+
+The lens phase is a 20-bit unsigned fraction of one lens period. For output
+line N, with the values that line latched at its first input pixel (see
+*Line metadata*), subpixel (x, c) gets
+
+.. code-block:: text
+
+   acc(x, c) = (PHASE_ORIGIN + R_N + (3x + c) * PHASE_STEP + (e << 10)) mod 2^20
+   view      = acc[19:17]
+   phase     = acc[16:13]
+
+where e is the 10-bit eye offset. The row term R_N is 0 for a line whose first
+input pixel carries ``pix_in_sof`` and for the first line after a core reset,
+and R_(N-1) + ROW_STEP (mod 2^20) otherwise, with ROW_STEP as latched by line
+N. ROW_STEP therefore sets the slant and PHASE_STEP the lens pitch in
+subpixels.
+
+Example: PHASE_ORIGIN = 0, R = 0x01000, PHASE_STEP = 0x0AAAB, e = 0x080 and
+subpixel (x = 2, c = 1). Then 3x + c = 7, 7 * 0x0AAAB = 0x4AAAD, and
+acc = 0x01000 + 0x4AAAD + 0x20000 = 0x6BAAD. The view is 0x6BAAD >> 17 = 3 and
+the phase is (0x6BAAD >> 13) & 15 = 5. The subpixel reads source column 0.
+
+Degamma and regamma
+~~~~~~~~~~~~~~~~~~~
+
+Both are piecewise linear with 16 segments, from a table per color and
+direction. A degamma entry holds a 12-bit base and an 8-bit slope in
+sixteenths of a linear step per code. A regamma entry holds a 10-bit base and
+an 8-bit slope in 1/64 of a code per linear step.
+
+.. code-block:: text
+
+   degamma(k) = min(4095, dbase[k[9:6]] + ((dslope[k[9:6]] * k[5:0]) >> 4))
+   regamma(l) = min(1023, rbase[l[11:8]] + ((rslope[l[11:8]] * l[7:0]) >> 6))
+
+After a core reset every degamma entry j is (base 256j, slope 64) and every
+regamma entry j is (base 64j, slope 16), so that regamma(degamma(k)) = k.
+
+Leakage kernel
+~~~~~~~~~~~~~~
+
+A kernel entry is indexed by {eye bin, lens phase} (6 + 4 bits) and holds
+five taps t[-2] to t[+2] for the view offsets -2 to +2, a step s and a clip
+gain g. All seven are unsigned 8-bit values in units of 1/128, so 128 is 1.0.
+The main tap t[0] is typically 100 to 128 and the step about 128 * 128 / t[0].
+
+Projected-Jacobi iterations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For subpixel (x, c) with view v, the lane reads the c-codes of all eight views
+at source column s and forms the target vector in view offsets:
+
+.. code-block:: text
+
+   T[o] = degamma(code of view (v + o) mod 8 at column s),   o = 0 .. 7
+
+Offsets are taken mod 8, so offset -1 is 7 and -2 is 6. The estimate starts as
+L0 = T. ITERATIONS (K) iterations follow. Iteration k updates the offsets in
+U(k) from L(k-1) and copies the others:
+
+.. code-block:: text
+
+   U(K)   = {0}
+   U(K-1) = {-2, -1, 0, 1, 2}
+   U(k)   = all eight offsets, for k <= K - 2
+
+because the last iteration reads offsets -2 to +2, and the one before reads
+-4 to +4, which is the whole ring. The number of updates per lane is 6, 14, 22
+and 30 for K = 2, 3, 4 and 5.
+
+Every update of offset o computes, with sat14 saturating to the 14-bit signed
+range [-8192, 8191], clamp to [0, 4095], and >> an arithmetic shift that
+rounds toward minus infinity:
+
+.. code-block:: text
+
+   P  = sum over d = -2 .. 2 of t[d] * L(k-1)[o + d]      (23-bit unsigned)
+   e  = sat14(T[o] - (P >> 7))                             (error)
+   u  = sat14((s * e) >> 7)                                (correction)
+
+An offset other than 0 takes L(k)[o] = clamp(L(k-1)[o] + u).
+
+Offset 0 carries the clipped residual from the previous subpixel of the same
+color in the same line. Each iteration has its own residual r(k), 14-bit
+signed, cleared to 0 before the first subpixel of every line:
+
+.. code-block:: text
+
+   u0   = sat14((g * u) >> 7)          (clip gain applied ahead of the loop)
+   a    = sat14(L(k-1)[0] + u0)
+   sum  = sat14(a + r(k))              (r(k) from the previous subpixel)
+   L(k)[0] = clamp(sum)
+   r(k) = sum - L(k)[0]                (kept for the next subpixel)
+
+The clip gain scales the correction before the residual is added, and the
+residual itself is carried unscaled. Every product is therefore known ahead
+of the one-cycle loop, which holds only the 14-bit add, the saturation, the
+clamp and the select of the new residual. r(k) lies in [-8192, 4096].
+
+The output code of the subpixel is regamma(L(K)[0]).
+
+Worked example. Take K = 2, identity tables, a kernel of t = (8, 16, 112, 16,
+8), s = 146, g = 128, residual 0, and the codes of views 0 to 7 at the column
+equal to 100, 100, 100, 400, 100, 100, 100, 100 for a subpixel of view 3.
+Then T = (1600, 400, 400, 400, 400, 400, 400, 400) in offsets 0 to 7.
+Iteration 1 updates offsets -2 to 2. For offset 0,
+P = 8*400 + 16*400 + 112*1600 + 16*400 + 8*400 = 198400, P >> 7 = 1550,
+e = 50, u = (146 * 50) >> 7 = 57, u0 = 57, a = 1657, sum = 1657, so
+L1[0] = 1657 and r = 0. For offset 1, P = 8*400 + 16*1600 + 112*400 + 16*400 +
+8*400 = 83200, P >> 7 = 650, e = -250, u = (146 * -250) >> 7 = -286 (floor of
+-285.2), so L1[1] = 114; offset -1 gives the same. Offsets 2 and -2 see
+(1600, 400, 400, 400, 400) from offset 0 outward, so P = 73600, P >> 7 = 575,
+e = -175, u = -200 and L1[2] = L1[-2] = 200. Iteration 2 updates offset 0
+from L1 = (1657, 114, 200, ., ., ., 200, 114):
+P = 8*200 + 16*114 + 112*1657 + 16*114 + 8*200 = 192432, P >> 7 = 1503,
+e = 97, u = 110, L2[0] = 1767, and the output code is regamma(1767) =
+384 + ((16 * 231) >> 6) = 441. The residual stays 0 because nothing was
+clipped. The reference model prints this
+case in its self-test.
+
+Line metadata
+~~~~~~~~~~~~~
+
+The input side latches, at the first pixel of every input line, the values
+that the whole output line uses: COLUMNS, PHASE_ORIGIN, PHASE_STEP, ROW_STEP,
+the eye bin and eye offset, and whether the pixel carries ``pix_in_sof``. The
+eye register is updated by every accepted eye word, and a word accepted in the
+same cycle as the line's first pixel counts. So a word accepted up to and
+including the cycle in which the first pixel of input line N is accepted
+applies to all of output line N, a later one to line N + 1, and of several
+words the last one wins.
+
+Output markers follow the line: ``pix_out_sof`` is set on output pixel 0 of a
+line whose first input pixel carried ``pix_in_sof``, and ``pix_out_eol`` on
+output pixel 8C - 1 of every line. The input side ends a line after 8C pixels
+whatever ``pix_in_eol`` says, and sets STATUS.FRAMING_ERROR when
+``pix_in_eol`` is not exactly on pixel 8C - 1 or ``pix_in_sof`` is set on a
+pixel other than the first of a line.
+
+Number formats
+~~~~~~~~~~~~~~
+
+=========================  ==========================  ===================
+Quantity                   Format                      Range
+=========================  ==========================  ===================
+code                       10-bit unsigned             0 to 1023
+linear value, T, L         12-bit unsigned             0 to 4095
+tap, step, clip gain       8-bit unsigned, 1/128       0 to 1.992
+error e, correction u, a   14-bit signed               -8192 to 8191
+residual r                 14-bit signed               -8192 to 4096
+lens phase accumulator     20-bit unsigned fraction    0 to 1 - 2^-20
+eye offset                 10-bit fraction of a period
+=========================  ==========================  ===================
+
+Structure
+---------
+
+Units
+~~~~~
+
+=========================  =========  ==================================================
+Unit                       Instances  Contents
+=========================  =========  ==================================================
+``xtc_input``              1          input skid buffer, column and line counters, bank
+                                      control, line metadata, eye register,
+                                      ``pix_in_ready``
+``xtc_view_mapper``        1          read-side start logic, credits, phase
+                                      accumulator, kernel write slots
+``xtc_lane``               3          one color: window, degamma, rotation, iterations,
+                                      regamma, tables, kernel staging
+``xtc_line_buffer``        3          four 256x128 SRAMs, word packing, read and write
+``xtc_kernel_store``       3          four 256x64 SRAMs, pixel reads, kernel writes
+``xtc_jacobi_iteration``   3K         one iteration, with the residual loop at offset 0
+``xtc_output``             1          credit FIFO with bypass, output register
+``xtc_registers``          1          configuration, APB handshake core side, register
+                                      write bus to the lanes
+``xtc_apb``                1          APB3 slave in the APB clock domain
+wrappers                              ``xtc_sram_256x128``, ``xtc_sram_256x64``,
+                                      ``xtc_clock_gate``, ``xtc_synchronizer``
+=========================  =========  ==================================================
+
+ITERATIONS is the parameter of the top, accepted from 2 to 5. Throughput does
+not depend on it. Its value is set from the cell count of the first synthesis
+(runs/).
+
+Memories
+~~~~~~~~
+
+================  ===============  =====  ==========================================
+Memory            Macro            Count  Organization
+================  ===============  =====  ==========================================
+line buffer       fakeram_256x128  12     per color two banks of two SRAMs
+kernel store      fakeram_256x64   12     per color one SRAM per quarter of the
+                                          eye bins
+================  ===============  =====  ==========================================
+
+The macros have one port and no write mask, so whole words are written.
+
+Line buffer. Input line N goes to bank N mod 2, counting lines from the core
+reset. In a bank, SRAM 0 holds views 0 to 3 and SRAM 1 views 4 to 7. Word w of
+a view holds source columns 12w to 12w + 11, column 12w + j in bits
+10j + 9 to 10j, with bits 127 to 120 zero. The address is {view[1:0],
+w[5:0]}, so a view takes 40 words at C = 480. The last word of a view is
+written with the columns it has when C is not a multiple of 12. A lane writes
+one word every twelve cycles at most.
+
+Kernel store. The SRAM of quarter eye_bin[5:4] holds the entry at address
+{eye_bin[3:0], phase[3:0]}. The word is t[-2] in bits 7:0, then t[-1], t[0],
+t[+1], t[+2], s and g up to bit 55. Bits 63 to 56 are written as zero.
+
+Read side
+~~~~~~~~~
+
+The read side starts line N only after the whole of input line N has been
+written. Each lane keeps a window of two words for each of the eight views:
+the word that holds the current source column and the next one, fetched ahead.
+Splitting the views across the two SRAMs of a bank lets the window load one
+word of all eight views in four cycles. At a line start the first words are
+loaded into the slots of the next word while the last pixels of the previous
+line still use the current ones, so line and frame turnarounds cost no cycle.
+
+A bank is handed to the next input line as soon as the window has fetched the
+last word of its line, which at C = 480 is about 190 cycles before that line's
+last output pixel. ``pix_in_ready`` is low only while the next input line
+would need a bank whose words are still to be fetched, so lines sent back to
+back never wait.
+
+The read side starts a pixel only when it holds a credit of the output FIFO
+(48 entries). A credit returns when a pixel leaves the FIFO. The credit loop
+is the start decision, the transport to the lanes, the pipeline, the output
+FIFO and the credit's way back west, about 41 cycles at K = 5, so a ready that
+stays high never costs a cycle. The FIFO is bypassed when it is empty.
+
+Kernel writes
+~~~~~~~~~~~~~
+
+A kernel entry is staged in the lane by two register writes and committed by
+a third (interface, *Kernel writes*). The read-side start logic carries the
+commit to the lane in a pixel slot, where it reaches the kernel SRAMs in the
+same cycle as that slot's kernel read. Every pixel of a line reads the SRAM of
+the line's eye quarter. A commit to another quarter takes the next slot. A
+commit to the quarter in use takes the next slot in which no pixel is started,
+and when none comes within 16 cycles the start logic withholds one pixel from
+all three lanes and uses that slot. The output then loses one cycle. Pixels
+started before the commit's slot use the old entry, and every later one the
+new entry.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline has no backpressure inside. Its fixed part is 12 cycles and each
+iteration takes 5.
+
+============================================================  ======
+Stage                                                         Cycles
+============================================================  ======
+SRAM read, address to registered data                         2
+window fill at a line start (last of eight words)             3
+window select with rotation to the subpixel's view            1
+degamma                                                       2
+iterations                                                    5K
+regamma                                                       2
+transport to the east edge, ending in the output register     2
+============================================================  ======
+
+The latency from the first line-buffer read of a line to its first pixel at
+the pins, with the FIFO empty and ``pix_out_ready`` high, is 12 + 5K cycles.
+The limit is 35 at four iterations and moves by six per iteration, so it is
+11 + 6K. The design keeps 12 + 5K <= 11 + 6K for every K >= 1:
+
+===  =========  =====
+K    latency    limit
+===  =========  =====
+2    22         23
+3    27         29
+4    32         35
+5    37         41
+===  =========  =====
+
+Inside an iteration, the five cycles form the tap products, the sum and
+error, the step product, the clip-gain product with the offset-0 sum (or the
+clamp for other offsets), and the residual loop. All three lanes have the
+same latency.
+
+Clocks, resets and modes
+------------------------
+
+==========  ===========  ======================================  ==============================
+Clock       Port         Period                                  Used by
+==========  ===========  ======================================  ==============================
+core        ``clk``      0.6779 ns (1.475 GHz), 10 ns in shift   everything but the APB slave
+APB         ``apb_clk``  10 ns, asynchronous to ``clk``          APB slave and its handshake
+==========  ===========  ======================================  ==============================
+
+Resets. ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain.
+Both are active low and asynchronous at the pins. Each is synchronized by two
+flip-flops in its own domain and then applied synchronously through a
+registered tree, because no ASAP7 scan flip-flop has an asynchronous reset.
+The synchronized reset reaches every register 3 cycles after the pin
+falls, at most, and leaves them 4 cycles after the pin rises. Every clock gate
+whose registers have a reset also opens while the reset is applied. Datapath
+registers behind a valid bit have no reset. In test mode the synchronizers are
+bypassed and the pins drive the trees directly.
+
+======================  ====================================================  =================================
+Reset                   What it does                                          What the other domain sees
+======================  ====================================================  =================================
+``rst_n`` alone         Clears every valid, the banks, the line and row       APB accesses end with PSLVERR = 1
+                        counters, the credits, the FIFO and the output        from the APB cycle in which the
+                        register, resets the configuration registers and     APB side sees the core in reset
+                        tables, drops staged and pending kernel writes,       until the core leaves it. None is
+                        and holds ``pix_in_ready`` and ``pix_out_valid``      lost or replayed.
+                        low. Kernel SRAM contents are kept.
+``apb_rst_n`` alone     Resets the APB slave. ``apb_pready`` is low while     The core ignores requests; pixel
+                        it lasts, and an access in progress is dropped.       traffic and configuration go on.
+======================  ====================================================  =================================
+
+A reset never clears a toggle against the other side. While either side is in
+reset, each side loads its reference from the other side's synchronized
+toggle, so no access is replayed or invented when either reset ends. An access
+may start in the first APB cycle after either reset ends.
+
+Minimum reset length. ``rst_n`` must be low for at least 16 ``clk`` cycles and
+4 ``apb_clk`` cycles, which covers the synchronizer and tree (7 cycles), one
+cycle to clear the pipeline, and the APB side seeing the core in reset (3 APB
+cycles). ``apb_rst_n`` must be low for at least 4 ``apb_clk`` cycles and 16
+``clk`` cycles, which covers its own synchronizer and the core seeing it.
+
+Modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are
+1 and the tester drives ``clk`` and ``apb_clk`` at 100 MHz. Scan is full, in
+16 chains stitched by placement, with ``scan_in[i]`` and ``scan_out[i]`` at
+the ends of chain i. No chain crosses a clock domain or ends on a
+synchronizer's first stage. Every clock gate is an ``xtc_clock_gate`` around
+an ASAP7 ICG with ``scan_en`` on its test enable. The RTL declares the scan
+ports and ties ``scan_out`` low. Gating is by pipeline valid, by window
+refill and by register write.
+
+Crossings. An APB access becomes a toggle request through a two-flop
+synchronizer, with address and data held. The core answers with a toggle
+acknowledge and held read data. Each domain's reset state is passed to the
+other through a two-flop synchronizer. Every crossing path is bounded by
+set_max_delay of one core period.
+
+Physical plan
+-------------
+
+Outline. Utilization is standard cells, taps and macros over the core area.
+The 24 macros take 25,281 um2. Revision A's core is sized from the measured
+cell area at 58% and a 5:1 aspect, rounded to whole rows (0.270 um) and to
+the M5 pitch in x. Revision B raises the south edge by a whole number of rows,
+the fewest that bring utilization to 64% or more (43 rows, 11.61 um, for a
+122 um core). It keeps revision A's coordinates, rows and tracks, so that the
+north, west and east pins stay exactly in place.
+
+Macros. ASAP7 is a FinFET process, so a macro may be placed only R0, R180, MX
+or MY. The SRAM pins lie on M4 along one vertical edge, so they face east or
+west. Each lane places its four line-buffer SRAMs (84 um tall) in pairs
+against the north edge, each pair facing a shared pin channel, and its four
+kernel SRAMs (42 um tall) against the south edge in the same way. The 84 um
+and 42 um columns do not share an x range. The window and degamma sit under
+the line-buffer columns, the iterations follow in the columns between and
+above the kernel SRAMs, and only the transport buses run east-west.
+
+Pins. The pixel input is on the west edge and the pixel output on the east
+edge, both between 35 um and 80 um above revision A's core bottom so that
+they stay inside the band that both revisions keep. The eye word and
+``clk`` are on the north edge, and APB, resets and scan on the south edge in
+a fixed order.
+
+Clock tree. ``clk`` enters at the middle of the north edge. SRAM clock pins are
+taken off the tree while it is built and hung on the register tree afterwards,
+so that the SRAMs and their registers are clocked alike.
+
+Power. Standard-cell rails on M1 and M2 join M5 vertical, M6 horizontal and
+M7 vertical straps. The M7 straps are the block's power pins. The SRAMs get a
+macro grid of their own from M5. Static drop must stay within 3% per rail at
+the typical corner, counting 5 mW per 256x128 and 3 mW per 256x64 SRAM
+(96 mW in all) on top of the workload's power.
+
+Timing budget at SS
+~~~~~~~~~~~~~~~~~~~
+
+====================================  =========================================================
+Path                                  Plan
+====================================  =========================================================
+residual loop                         about 11 gates inside 678 ps, with OCV, uncertainty and
+                                      a scan flip-flop
+SRAM clock to output (typical view)   bank mux only, then a register
+``pix_in``, 270 ps                    first register next to the west pins
+``eye_*``, 305 ps                     register next to its north pins
+``pix_out``, 340 ps                   driven straight from the output register
+``pix_out_ready``, 340 ps             output register enable and FIFO skid select
+transport                             a register stage at least every 200 um
+APB, 4 ns each way at 10 ns           no concern
+====================================  =========================================================
+
+Figures that involve the SRAMs rest on their typical-only view and are
+estimates.
