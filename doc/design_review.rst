@@ -1,0 +1,205 @@
+Savusavu-XTC design review
+==========================
+
+The plan was reviewed twice by reading, against the requirements, before any
+design work. The reviewers worked concrete cases through it and reported only
+faults that they could show. Each row gives the failing case, its severity,
+the fix now in the specification (or the reason for none), and the test or
+run that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
+from the second. Row 18 was found while the specification was written.
+
+The Status column says whether the covering test or run exists and passes at
+the commit that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 20 7
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - 1
+     - Latency was 14 fixed cycles plus 5 an iteration against the limit of
+       11 plus 6. At two iterations that gives 24 cycles against 23.
+     - high
+     - Rotation is folded into window select, transport ends in the output
+       register and the FIFO is bypassed when empty, so latency is
+       12 + 5 ITERATIONS (specification, *Pipeline and latency*).
+     - Own latency measurement in simulation at the chosen count, and the
+       derivation for 2 to 5 in the specification.
+     - open
+   * - 2
+     - A bank was released only when its line had been read out, so with
+       back-to-back lines each input line waits about 10 cycles and four
+       lines give 0.998 pixels per cycle.
+     - high
+     - A bank is released when the window has fetched its line's last word.
+     - Bench run ``test=workload``: four 3840-pixel lines back to back,
+       ``FIGURE pixels_per_cycle``.
+     - open
+   * - 3
+     - A 40-entry credit FIFO covers only the forward pixels. At five
+       iterations the credit loop is about 41 cycles and the output falls to
+       0.976 pixels per cycle.
+     - medium
+     - The FIFO holds 48 pixels, enough for the whole credit loop at five
+       iterations plus a margin.
+     - Bench runs ``test=workload`` and ``test=stalls`` (ready dropped and
+       raised in bursts, order and no loss checked).
+     - open
+   * - 4
+     - The eye word applied at the output line start, but the read side
+       chooses the mapping and kernel quarter about 36 cycles earlier, so a
+       word arriving just before would hit the line only partly.
+     - medium
+     - A word accepted up to and including the cycle of input line N's first
+       pixel applies to all of output line N, a later one to N + 1.
+     - Bench run ``test=eye``: words just before, in and just after that
+       cycle, checked line by line.
+     - open
+   * - 5
+     - The request and acknowledge toggles both sit at 1 after an odd number
+       of accesses. A core reset alone clears the core's reference and
+       replays the last access. An APB reset alone flips the request and
+       invents one.
+     - high
+     - A reset never clears a toggle against the other side. While either
+       side is in reset, each loads its reference from the other's
+       synchronized toggle, and the core ignores requests while the APB side
+       is in reset.
+     - Bench runs ``test=reset_core`` and ``test=reset_apb``: each reset alone
+       in mid-traffic with both toggle parities, then an access in the first
+       cycle after it ends.
+     - open
+   * - 6
+     - Configuration registers gated by register write never see an edge
+       during a synchronous reset and keep their old value (or X).
+     - medium
+     - Every clock gate whose registers have a reset also opens while the
+       reset is applied.
+     - Bench run ``test=registers`` (write, reset at minimum length, read the
+       reset values) and the own four-state simulation from X.
+     - open
+   * - 7
+     - Degamma and regamma tables in the west strip put about 1,600 wires
+       east-west across the red lane and a 650 to 810 ps path to the blue
+       lane against 658 ps.
+     - high
+     - Each lane keeps its own tables and kernel staging, loaded over a
+       narrow register write bus with a register stage every 200 um. Codes
+       travel east as 10-bit codes.
+     - Congestion map and placed timing of the first floorplan (runs/).
+     - open
+   * - 8
+     - Two rows of SRAMs that touched put the outer row's pins on the inner
+       row's obstruction, so 1,602 pins had no access point.
+     - medium
+     - The SRAMs now stand upright in pairs that face a shared pin channel
+       (row 13), and pin access is proven on the first floorplan.
+     - The router's pin-access step on the first floorplan (runs/).
+     - open
+   * - 9
+     - Every clock gate takes scan_en on its test enable, and the flow's
+       timer passes no edge through an ICG whose test enable is held at 1, so
+       shift-mode hold would never be repaired.
+     - medium
+     - The flow times one SDC with scan_en and test_mode free. Only the
+       sign-off modes set them by case analysis.
+     - Sign-off hold in mode ``shift`` at FF, and the own scan shift
+       simulation through every chain.
+     - open
+   * - 10
+     - A revision B strip of 11.44 um is 238.3 M4 pitches, so kept pins fall
+       off their tracks.
+     - low
+     - Superseded by row 15: revision B keeps revision A's coordinates and
+       tracks and moves only the south edge, by whole rows.
+     - The pin comparison script between the two revisions.
+     - open
+   * - 11
+     - 132 multipliers a lane at 190 to 380 cells each give 110,000 to
+       180,000 cells at four iterations, past what one sign-off run fits.
+     - high
+     - The first synthesis at four counts the cells, and ITERATIONS is set
+       within 2 to 5 to come nearest 87,000. Rows 1 and 3 hold over that
+       range.
+     - Cell counts of the first synthesis and of the chosen count (runs/).
+     - open
+   * - 12
+     - The locked limit cells = 174000 lets the size check accept up to
+       261,000 synthesized cells.
+     - medium
+     - No change. The limit is a ceiling against a runaway netlist. The
+       planned size is held by row 11's rule.
+     - As for row 11.
+     - open
+   * - 13
+     - Every SRAM was rotated by 90 degrees so that its pins face south or
+       north. ASAP7 is a FinFET process with fins and gates in one fixed
+       direction, so a rotated SRAM cannot be built, and abstract-level
+       checks do not see it.
+     - high
+     - Only R0, R180, MX and MY are allowed. The SRAMs stand upright with
+       their pins facing shared vertical channels, line-buffer pairs on the
+       north edge and kernel pairs on the south edge in other x ranges.
+     - The own floorplan check (macro orientation), run in CI, and the
+       placed congestion of the new floorplan.
+     - open
+   * - 14
+     - The plan formed the clip-gain product ahead of the loop but never said
+       what it multiplies. The model could carry half of a clipped 100 while
+       the RTL carries all of it, or the gain would put a multiply inside the
+       one-cycle loop.
+     - high
+     - The specification writes the offset-0 recurrence exactly: the clip
+       gain scales the correction before the residual is added, the residual
+       is carried unscaled, and the loop holds only add, saturation, clamp
+       and select.
+     - Bench run ``test=clipping`` against the reference model, and the
+       residual loop's slack in placed timing.
+     - open
+   * - 15
+     - Raising revision B's south edge by 11.52 um (42.67 rows) puts every
+       cell 18 nm off revision A's row and fin grid, which only chip assembly
+       would show.
+     - medium
+     - Revision B keeps revision A's coordinates, rows and tracks and raises
+       the south edge by 43 whole rows (11.61 um, about 64.1%).
+     - The pin comparison script and the revision B floorplan (not built
+       yet).
+     - not built
+   * - 16
+     - A lane that skips one kernel read after 16 cycles of waiting cannot
+       stall alone in a pipeline without backpressure, so it would either
+       use a stale kernel or slip behind the other lanes.
+     - high
+     - Commits travel in pixel slots from the read-side start logic. A commit
+       to the quarter in use takes a slot with no pixel, and after 16 cycles
+       the start logic withholds one pixel from all three lanes.
+     - Bench run ``test=kernel_traffic``: writes to the quarter in use and to
+       another one during traffic, old and new entries checked, at most one
+       cycle lost.
+     - open
+   * - 17
+     - With a registered pix_out_ready the output register loads the next
+       pixel in the cycle in which ready first falls, so a pixel is lost.
+     - high
+     - The unregistered pix_out_ready drives the output register's load
+       enable. The registered copy serves only the FIFO and the credits,
+       behind a skid entry. The 340 ps budget of that path is in the timing
+       plan.
+     - Bench run ``test=stalls`` (ready dropped in single cycles and bursts),
+       and the pix_out_ready path in sign-off timing.
+     - open
+   * - 18
+     - The plan counted nine view updates a lane at two iterations. With a
+       reach of two views the second-to-last iteration needs only offsets -2
+       to 2, so two iterations need six.
+     - low
+     - The specification gives 6, 14, 22 and 30 updates for 2 to 5
+       iterations.
+     - The reference model's U(k) sets and the cell counts in runs/.
+     - open
