@@ -40,6 +40,21 @@ Port                Dir  Bits  Edge   Clock       Use
 ``scan_out``        out  16    south  clk         chain outputs, 0 in the RTL
 ==================  ===  ====  =====  ==========  ===============================================
 
+Reset timing at the ports
+-------------------------
+
+Both reset pins are synchronized before they act (*Savusavu-XTC
+specification*, Resets). Count the clock edges after a pin changes, the first
+edge after the change being 1 (a synchronizer can add one more). The core
+reset acts on the registers at every ``clk`` edge from the fourth after
+``rst_n`` falls to the third after it rises, so ``pix_in_ready`` and
+``pix_out_valid`` are low from the fourth edge after the fall and can rise
+again from the fourth edge after the rise. The APB reset acts at every
+``apb_clk`` edge from the fourth after ``apb_rst_n`` falls to the third after
+it rises, so ``apb_pready`` is low from the fourth edge after the fall. "During
+a reset" below means these windows. Before a reset acts, the ports behave as
+in normal operation.
+
 Pixel streams
 -------------
 
@@ -67,14 +82,20 @@ APB
 APB3 with 32-bit data. Every transfer has a setup and an access phase, and the
 access phase lasts until ``apb_pready`` is high. Register state lives in the
 core domain, so every access is carried to the core and answered from there.
-An access takes about 4 APB cycles with ``clk`` at its full rate.
+An access takes 5 APB cycles (setup and four access cycles) with ``clk`` at
+its full rate. A KERNEL_WRITE takes longer while it waits for its slot.
 
 ``apb_pslverr`` is high with ``apb_pready`` when:
 
 - the address is not in the register map (a write is ignored, a read gives 0),
 - a write to COLUMNS is outside 12 to 480 (the register keeps its value),
 - the core is in reset, as the APB side sees it (nothing is written and a read
-  gives 0).
+  gives 0). This lasts up to 4 APB cycles beyond the end of ``rst_n``.
+
+A master that keeps ``apb_psel`` and ``apb_penable`` high through an APB reset
+has its access carried out after the reset, so a write in progress at the
+reset can take effect twice. Masters are expected to be reset with the
+slave.
 
 During an APB reset ``apb_pready`` is low, and the core ignores requests.
 
@@ -96,7 +117,6 @@ Address  Name              Type  Bits   Reset        Meaning
 0x010    PHASE_STEP        RW    19:0   0            lens phase step per subpixel
 0x014    ROW_STEP          RW    19:0   0            lens phase step per row (slant)
 0x018    STATUS            W1C   0      0            FRAMING_ERROR: a marker was off its column
-                           RO    1      0            KERNEL_BUSY: a kernel write waits for its slot
 0x01C    EYE               RO    15:0   0            last accepted eye word
 =======  ================  ====  =====  ===========  ==================================================
 
@@ -168,6 +188,9 @@ APB access against a core reset          ends with PSLVERR = 1 once the APB side
                                          may not take effect, and the reset clears it anyway
 APB access against an APB reset          dropped; the core ignores requests during the reset and
                                          neither replays nor invents an access afterwards
-access in the first cycle after          carried out normally
-either reset
+access in the first cycle after an      carried out normally
+APB reset
+access in the first cycle after a       ends with PSLVERR = 1 while the APB side still sees the core
+core reset                              in reset (up to 4 APB cycles after ``rst_n`` rises), then
+                                        carried out normally
 =======================================  ============================================================

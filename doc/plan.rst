@@ -353,8 +353,14 @@ Reset                   What it does                                          Wh
 
 A reset never clears a toggle against the other side. While either side is in
 reset, each side loads its reference from the other side's synchronized
-toggle, so no access is replayed or invented when either reset ends. An access
-may start in the first APB cycle after either reset ends.
+toggle, so no access is replayed or invented when either reset ends. A side
+clears its own toggle only once the other side is known to follow it, which
+keeps four-state simulation free of X without a visible change. An access may
+start in the first APB cycle after either reset ends. After an APB reset it is
+carried out normally. After a core reset the APB side still sees the core in
+reset for up to 4 APB cycles (its synchronizer), and an access that starts in
+that time ends with PSLVERR like any other access that meets the core in
+reset.
 
 Minimum reset length. ``rst_n`` must be low for at least 16 ``clk`` cycles and
 4 ``apb_clk`` cycles, which covers the synchronizer and tree (7 cycles), one
