@@ -167,7 +167,10 @@ the commit that the README names.
        would show.
      - medium
      - Revision B keeps revision A's coordinates, rows and tracks and raises
-       the south edge by 43 whole rows (11.61 um, about 64.1%).
+       the south edge by whole rows. The suggested 43 rows (11.61 um) would
+       leave the moved kernel SRAMs' pins off the 0.048 um M4 tracks, so the
+       step is 8 rows (2.16 um), where rows and M4 tracks meet, and the
+       fewest steps that reach 64% are taken.
      - The pin comparison script and the revision B floorplan (not built
        yet).
      - not built

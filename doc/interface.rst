@@ -46,10 +46,10 @@ Reset timing at the ports
 Both reset pins are synchronized before they act (*Savusavu-XTC
 specification*, Resets). Count the clock edges after a pin changes, the first
 edge after the change being 1 (a synchronizer can add one more). The core
-reset acts on the registers at every ``clk`` edge from the fourth after
-``rst_n`` falls to the third after it rises, so ``pix_in_ready`` and
-``pix_out_valid`` are low from the fourth edge after the fall and can rise
-again from the fourth edge after the rise. The APB reset acts at every
+reset acts on the registers at every ``clk`` edge from the fifth after
+``rst_n`` falls to the fourth after it rises, so ``pix_in_ready`` and
+``pix_out_valid`` are low from the fifth edge after the fall and can rise
+again from the fifth edge after the rise. The APB reset acts at every
 ``apb_clk`` edge from the fourth after ``apb_rst_n`` falls to the third after
 it rises, so ``apb_pready`` is low from the fourth edge after the fall. "During
 a reset" below means these windows. Before a reset acts, the ports behave as
@@ -63,7 +63,7 @@ are high. Once ``pix_out_valid`` is high, the pixel and its markers stay until
 they are taken. ``pix_in_ready`` comes straight from a register.
 ``pix_out_ready`` acts on the output register in the same cycle.
 
-``pix_in_ready`` is low during a core reset and for the 4 cycles after it, and
+``pix_in_ready`` is low during a core reset, and
 while the next input line would need a bank whose words the read side has yet
 to fetch. With the output always ready and lines sent back to back, it stays
 high and the output delivers one pixel per cycle from its first pixel on.

@@ -332,8 +332,9 @@ Resets. ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain.
 Both are active low and asynchronous at the pins. Each is synchronized by two
 flip-flops in its own domain and then applied synchronously through a
 registered tree, because no ASAP7 scan flip-flop has an asynchronous reset.
-The synchronized reset reaches every register 3 cycles after the pin
-falls, at most, and leaves them 4 cycles after the pin rises. Every clock gate
+The tree has two register levels, because one cannot cross the die in a
+cycle, so the reset acts 4 cycles after the pin falls and leaves the
+registers 4 cycles after it rises. Every clock gate
 whose registers have a reset also opens while the reset is applied. Datapath
 registers behind a valid bit have no reset. In test mode the synchronizers are
 bypassed and the pins drive the trees directly.
@@ -363,7 +364,7 @@ that time ends with PSLVERR like any other access that meets the core in
 reset.
 
 Minimum reset length. ``rst_n`` must be low for at least 16 ``clk`` cycles and
-4 ``apb_clk`` cycles, which covers the synchronizer and tree (7 cycles), one
+4 ``apb_clk`` cycles, which covers the synchronizer and tree (8 cycles), one
 cycle to clear the pipeline, and the APB side seeing the core in reset (3 APB
 cycles). ``apb_rst_n`` must be low for at least 4 ``apb_clk`` cycles and 16
 ``clk`` cycles, which covers its own synchronizer and the core seeing it.
@@ -387,12 +388,16 @@ Physical plan
 -------------
 
 Outline. Utilization is standard cells, taps and macros over the core area.
-The 24 macros take 25,281 um2. Revision A's core is sized from the measured
-cell area at 58% and a 5:1 aspect, rounded to whole rows (0.270 um) and to
-the M5 pitch in x. Revision B raises the south edge by a whole number of rows,
-the fewest that bring utilization to 64% or more (43 rows, 11.61 um, for a
-122 um core). It keeps revision A's coordinates, rows and tracks, so that the
-north, west and east pins stay exactly in place.
+The 24 macros take 25,281 um2. Revision A's core is sized from the
+synthesized cell area at 58% and a 5:1 aspect. Its height is a whole number
+of 8-row steps (2.16 um), where the 0.270 um rows and the 0.048 um M4 tracks
+of the SRAM pins meet, and its width a multiple of 0.432 um, where the sites
+meet the M5 tracks. At two iterations this gives a core of 658.80 um by
+131.76 um (61 steps). Revision B raises the south edge by the fewest 8-row
+steps that bring utilization to 64% or more. It keeps revision A's
+coordinates, rows and tracks, so that the north, west and east pins stay
+exactly in place and the kernel SRAMs, which move up with the south edge,
+keep their pins on track.
 
 Macros. ASAP7 is a FinFET process, so a macro may be placed only R0, R180, MX
 or MY. The SRAM pins lie on M4 along one vertical edge, so they face east or

@@ -1,7 +1,8 @@
-// Savusavu-XTC top. The west units feed the three color lanes through two
-// register stages, the lanes' results reach the output FIFO through one, and
-// credits return west through two. Both resets are synchronized in their own
-// domain and spread through one level of registers, one per unit.
+// Savusavu-XTC top. The west units feed the three color lanes through three
+// register stages, so that no stage spans more than about 200 um, the lanes'
+// results reach the output FIFO through one, and credits return west through
+// two. Both resets are synchronized in their own domain, and the core reset
+// is spread through two levels of registers.
 module xtc #(
   parameter int ITERATIONS = 2
 ) (
@@ -46,6 +47,9 @@ module xtc #(
   logic       core_reset_root;
   logic       apb_reset_synchronized_n;
   logic       apb_reset;
+  logic       reset_trunk_west;
+  logic       reset_trunk_middle;
+  logic       reset_trunk_east;
   logic       reset_input;
   logic       reset_mapper;
   logic       reset_west;
@@ -148,14 +152,22 @@ module xtc #(
 
   assign core_reset_root = test_mode ? !rst_n : !core_reset_synchronized_n;
 
+  // Reset tree
+  // Two register levels, because one level cannot cross the die in a cycle.
   always_ff @(posedge clk) begin
-    reset_input <= core_reset_root;
-    reset_mapper <= core_reset_root;
-    reset_west <= core_reset_root;
-    reset_lane <= {3{core_reset_root}};
-    reset_east <= core_reset_root;
-    reset_output <= core_reset_root;
-    reset_registers <= core_reset_root;
+    reset_trunk_west <= core_reset_root;
+    reset_trunk_middle <= core_reset_root;
+    reset_trunk_east <= core_reset_root;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_input <= reset_trunk_west;
+    reset_mapper <= reset_trunk_west;
+    reset_west <= reset_trunk_west;
+    reset_registers <= reset_trunk_west;
+    reset_lane <= {reset_trunk_east, reset_trunk_middle, reset_trunk_west};
+    reset_east <= reset_trunk_east;
+    reset_output <= reset_trunk_east;
   end
 
   // APB reset
@@ -355,7 +367,7 @@ module xtc #(
     .data_out  (table_west)
   );
 
-  // Lanes, each behind its own second stage
+  // Lanes, each behind two stages of its own
   for (genvar color = 0; color < 3; color++) begin : lanes
     localparam int CODE_LOW = 20 - 10 * color;
 
@@ -371,7 +383,8 @@ module xtc #(
     logic [TABLE_WIDTH-1:0] table_lane;
 
     xtc_transport_stage #(
-      .WIDTH (24)
+      .WIDTH  (24),
+      .STAGES (2)
     ) write_stage (
       .clk       (clk),
       .reset     (reset_lane[color]),
@@ -383,7 +396,8 @@ module xtc #(
     );
 
     xtc_transport_stage #(
-      .WIDTH (FETCH_WIDTH)
+      .WIDTH  (FETCH_WIDTH),
+      .STAGES (2)
     ) fetch_stage (
       .clk       (clk),
       .reset     (reset_lane[color]),
@@ -396,7 +410,8 @@ module xtc #(
 
     // Pixel bus with this lane's view and phase
     xtc_transport_stage #(
-      .WIDTH (21)
+      .WIDTH  (21),
+      .STAGES (2)
     ) pixel_stage (
       .clk       (clk),
       .reset     (reset_lane[color]),
@@ -409,7 +424,8 @@ module xtc #(
     );
 
     xtc_transport_stage #(
-      .WIDTH (10)
+      .WIDTH  (10),
+      .STAGES (2)
     ) commit_stage (
       .clk       (clk),
       .reset     (reset_lane[color]),
@@ -421,7 +437,8 @@ module xtc #(
     );
 
     xtc_transport_stage #(
-      .WIDTH (TABLE_WIDTH)
+      .WIDTH  (TABLE_WIDTH),
+      .STAGES (2)
     ) table_stage (
       .clk       (clk),
       .reset     (reset_lane[color]),

@@ -1,6 +1,7 @@
-// One register stage of a transport bus, data gated by its valid
+// Register stages of a transport bus, data gated by its valid
 module xtc_transport_stage #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int STAGES = 1
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -11,25 +12,36 @@ module xtc_transport_stage #(
   output logic [WIDTH-1:0] data_out
 );
 
-  logic data_clk;
+  logic [STAGES:0]  valid;
+  logic [WIDTH-1:0] data [STAGES+1];
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      valid_out <= 1'b0;
-    end else begin
-      valid_out <= valid_in;
+  assign valid[0] = valid_in;
+  assign data[0] = data_in;
+
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : stages
+    logic data_clk;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid[stage] <= 1'b0;
+      end else begin
+        valid[stage] <= valid[stage-1];
+      end
+    end
+
+    xtc_clock_gate data_gate (
+      .clk       (clk),
+      .enable    (valid[stage-1]),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data[stage] <= data[stage-1];
     end
   end
 
-  xtc_clock_gate data_gate (
-    .clk       (clk),
-    .enable    (valid_in),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    data_out <= data_in;
-  end
+  assign valid_out = valid[STAGES];
+  assign data_out = data[STAGES];
 
 endmodule
