@@ -1,0 +1,11 @@
+# Savusavu-XTC scan shift mode, both clocks from the tester at 100 MHz
+
+set core_period 10000
+set apb_period 10000
+set port_share 0.4
+
+# Shift: every flop takes scan_in and every clock gate is open
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] xtc_common.sdc]
