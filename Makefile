@@ -1,0 +1,81 @@
+# Savusavu-XTC: synthesis and layout of xtc
+#
+#   make synth                netlist at ITERATIONS (default 4)
+#   make place                every stage up to the placed timing report
+#   make picture check        layout picture and own floorplan check
+#
+# A stage reruns only when the checksum of its inputs changes (scripts,
+# constraints, the database before it and its make variables).
+
+ITERATIONS ?= 4
+UTILIZATION ?= 58
+CORE_OUTLINE ?=
+BUILD ?= build/xtc
+PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM
+
+include tools/tools.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SETTINGS := flow/settings.tcl $(CONSTRAINTS)
+NETLIST := $(BUILD)/synth/xtc.v
+
+.PHONY: all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place picture check clean FORCE
+all: place
+
+# Checksum stamps
+# $(1) stage, $(2) input files, $(3) make variables that the stage reads
+define stamp
+$(BUILD)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS)))
+$(NETLIST): $(BUILD)/synth.sum
+	@mkdir -p $(@D)
+	$(call run_synthesis,$@,$(ITERATIONS),$(BUILD)/synth,$(RTL))
+synth: $(NETLIST)
+
+# Layout stages, each from the database before it
+# $(1) stage, $(2) database or netlist it starts from, $(3) make variables
+define layout_stage
+$(eval $(call stamp,$(1),$(2) flow/$(1).tcl $(SETTINGS),$(3)))
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sum
+	$$(call run_layout,flow/$(1).tcl,$(BUILD)/$(1).log)
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST),UTILIZATION=$(UTILIZATION) CORE_OUTLINE=$(CORE_OUTLINE)))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,pin_access,$(BUILD)/pdn.odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pin_access.odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
+
+# Placed timing at the slow corner
+$(eval $(call stamp,report,$(BUILD)/detail_place.odb flow/report.tcl $(SETTINGS)))
+$(BUILD)/reports/placed.txt: $(BUILD)/report.sum
+	@mkdir -p $(@D)
+	$(call run_layout,flow/report.tcl,$(BUILD)/report.log)
+report: $(BUILD)/reports/placed.txt
+place: report
+
+# Picture of the placed design
+doc/xtc_placed.png: $(BUILD)/detail_place.odb flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(BUILD)/picture.log)
+picture: doc/xtc_placed.png
+
+# Own floorplan and scan check, on the placed database
+check: $(BUILD)/detail_place.odb scripts/check_floorplan.tcl
+	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check.log) || { cat $(BUILD)/check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BUILD)/check.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

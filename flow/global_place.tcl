@@ -1,0 +1,8 @@
+# Global placement, timing driven
+
+source flow/settings.tcl
+load_stage scan_swap
+
+global_placement -timing_driven -density 0.6
+
+save_stage global_place

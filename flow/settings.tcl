@@ -1,0 +1,53 @@
+# Layout settings shared by every stage
+
+set platform $::env(PLATFORM)
+set build $::env(BUILD)
+set top xtc
+
+# Views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set lefs [list $tech_lef]
+foreach flavour {R L SL} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+lappend lefs $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef
+
+set libraries {}
+foreach flavour {LVT RVT SLVT} {
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+    foreach group {INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120} {
+        lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour].lib.gz
+    }
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+
+set constraints constraints/xtc_flow.sdc
+
+# Cells
+set tap_cell TAPCELL_ASAP7_75t_R
+set site asap7sc7p5t
+set row_height 0.270
+set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Stage databases
+# Without constraints for a stage that changes instances by odb alone, since
+# the timer drops exceptions on instances that are replaced.
+proc load_stage {stage {timing constraints}} {
+    global build libraries constraints platform dont_use
+    read_db $build/$stage.odb
+    foreach library $libraries {
+        read_liberty $library
+    }
+    if {$timing eq "constraints"} {
+        read_sdc $constraints
+    }
+    source $platform/setRC.tcl
+    set_dont_use $dont_use
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
