@@ -1,13 +1,13 @@
 # Savusavu-XTC: synthesis and layout of xtc
 #
-#   make synth                netlist at ITERATIONS (default 4)
+#   make synth                netlist at ITERATIONS (default 2, as the RTL)
 #   make place                every stage up to the placed timing report
 #   make picture check        layout picture and own floorplan check
 #
 # A stage reruns only when the checksum of its inputs changes (scripts,
 # constraints, the database before it and its make variables).
 
-ITERATIONS ?= 4
+ITERATIONS ?= 2
 UTILIZATION ?= 58
 CORE_OUTLINE ?=
 BUILD ?= build/xtc
