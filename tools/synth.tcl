@@ -42,7 +42,8 @@ read_rtl -top xtc -parameter ITERATIONS=$iterations {*}$sources
 link_design xtc
 read_sdc -read_dir /opt/signoff constraints/xtc_flow.sdc
 
-synthesize
+# Stages kept as hints for the equivalence check
+synthesize -stages $reports/stages
 
 # Results
 file mkdir $reports
