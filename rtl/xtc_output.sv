@@ -140,13 +140,24 @@ module xtc_output (
 
   xtc_clock_gate output_gate (
     .clk       (clk),
-    .enable    (output_load),
+    .enable    (output_load || reset),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    {pix_out_eol, pix_out_sof, pix_out_data} <= next_entry;
+    pix_out_data <= next_entry[29:0];
+  end
+
+  // Markers
+  // The markers are control outputs, so they are reset and cleared in idle
+  // cycles instead of following the unreset FIFO data.
+  always_ff @(posedge output_clk) begin
+    if (reset) begin
+      {pix_out_eol, pix_out_sof} <= 2'b00;
+    end else begin
+      {pix_out_eol, pix_out_sof} <= next_valid ? next_entry[31:30] : 2'b00;
+    end
   end
 
   // Credits

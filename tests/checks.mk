@@ -1,0 +1,157 @@
+# Own checks of xtc beside the sign-off command, with results in $(BUILD)/checks
+
+CHECKS ?= $(BUILD)/checks
+CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
+CELL_MODELS ?= $(PLATFORM)/verilog/stdcell
+MACRO_MODELS ?= sim/fakeram_256x128.v sim/fakeram_256x64.v
+
+# The RTL instantiates only the clock gate cell. Its kit model needs the
+# primitives that the buffer file defines.
+RTL_CELL_MODELS = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+LATENCY_ITERATIONS ?= 2 3 4 5
+LATENCY_COLUMNS ?= 480
+
+# Shift check on the placed netlist, or on SCAN_NETLIST when given
+SCAN_DATABASE ?= $(BUILD)/detail_place.odb
+SCAN_NETLIST ?= $(CHECKS)/scan/netlist.v
+SCAN_SELFTEST_CHAIN ?= 3
+
+# Last netlist of the flow against the RTL
+EQUIVALENCE_NETLIST ?= $(BUILD)/synth/xtc.v
+EQUIVALENCE_HINTS ?= $(wildcard $(BUILD)/synth/stages)
+EQUIVALENCE_BUDGET ?= 3600
+EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
+  $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: checks check-four-state check-latency check-scan eqcheck
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest
+
+checks: check-four-state check-latency check-scan eqcheck
+
+check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest
+
+# Patched copy of the RTL: patch, folder
+define patched_rtl
+rm -rf $(2)/rtl && mkdir -p $(2)/rtl && cp rtl/*.sv $(2)/rtl/ && patch -s -d $(2) -p1 < $(1)
+endef
+
+# Four-state reset check: RTL files, run folder
+define four_state_check
+mkdir -p $(2) && { \
+  $(call run_simulation,four_state_tb,$(2)/simulation.log,$(1) tests/four_state_tb.sv,$(RTL_CELL_MODELS) $(MACRO_MODELS),ITERATIONS=$(ITERATIONS),tests); \
+  sh tests/verdict.sh four-state $$? $(2)/simulation.log; }
+endef
+
+check-four-state:
+	@$(call four_state_check,$(CHECK_RTL),$(CHECKS)/four_state)
+
+check-four-state-selftest:
+	@$(call patched_rtl,tests/cases/four_state_apb_reset.patch,$(CHECKS)/selftest/four_state)
+	@{ $(call four_state_check,$(CHECKS)/selftest/four_state/rtl/*.sv,$(CHECKS)/selftest/four_state); } \
+	  > $(CHECKS)/selftest/four_state/check.log 2>&1; \
+	  sh tests/expect_failure.sh check-four-state apb_pready $$? $(CHECKS)/selftest/four_state/check.log
+
+# Latency check: RTL files, run folder, ITERATIONS values
+define latency_check
+mkdir -p $(2) && failed=0 && for iterations in $(3); do \
+  $(call run_simulation,latency_tb,$(2)/iterations_$$iterations.log,$(1) tests/latency_tb.sv,$(RTL_CELL_MODELS) $(MACRO_MODELS),ITERATIONS=$$iterations COLUMNS=$(LATENCY_COLUMNS),tests); \
+  sh tests/verdict.sh "latency at ITERATIONS $$iterations" $$? $(2)/iterations_$$iterations.log || failed=1; \
+done; [ $$failed -eq 0 ]
+endef
+
+check-latency:
+	@$(call latency_check,$(CHECK_RTL),$(CHECKS)/latency,$(LATENCY_ITERATIONS))
+
+check-latency-selftest:
+	@$(call patched_rtl,tests/cases/latency_result_stages.patch,$(CHECKS)/selftest/latency)
+	@{ $(call latency_check,$(CHECKS)/selftest/latency/rtl/*.sv,$(CHECKS)/selftest/latency,2); } \
+	  > $(CHECKS)/selftest/latency/check.log 2>&1; \
+	  sh tests/expect_failure.sh check-latency 'latency 24 limit 23' $$? $(CHECKS)/selftest/latency/check.log
+
+# Scan shift check
+# The netlist holds cells of all three threshold flavours, and the kit has
+# models of the regular ones alone. The others are run-time copies of those
+# under their own names.
+NETLIST_CELL_MODELS = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODELS)/empty.v \
+  $(foreach flavour,L SL,$(patsubst $(CELL_MODELS)/%.v,$(CHECKS)/cells/%_$(flavour).v,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)))
+
+$(CHECKS)/cells/flavours.done: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)
+	@mkdir -p $(@D)
+	@for flavour in L SL; do for model in $^; do \
+	  sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	    > $(@D)/$$(basename $$model .v)_$$flavour.v; \
+	done; done
+	@touch $@
+
+# The netlist is written again when the database is newer. The database is
+# never made from here, since that would run the flow of the build folder.
+define scan_netlist
+if [ "$(SCAN_NETLIST)" = "$(CHECKS)/scan/netlist.v" ]; then \
+  if [ ! -f $(SCAN_DATABASE) ]; then echo "FAIL check-scan: no placed database $(SCAN_DATABASE)"; exit 1; fi; \
+  if [ ! $(SCAN_NETLIST) -nt $(SCAN_DATABASE) ] || [ ! $(SCAN_NETLIST) -nt tests/write_netlist.tcl ]; then \
+    mkdir -p $(CHECKS)/scan && \
+    CHECK_DATABASE=$(SCAN_DATABASE) CHECK_NETLIST=$(SCAN_NETLIST) \
+      $(call run_layout,tests/write_netlist.tcl,$(CHECKS)/scan/write_netlist.log) || \
+      { echo "FAIL check-scan: no netlist from $(SCAN_DATABASE) (see $(CHECKS)/scan/write_netlist.log)"; exit 1; }; \
+  fi; \
+elif [ ! -f $(SCAN_NETLIST) ]; then echo "FAIL check-scan: no netlist $(SCAN_NETLIST)"; exit 1; fi
+endef
+
+# Shift simulation: netlist, run folder
+define scan_check
+mkdir -p $(2) && { \
+  python3 tests/scan_chains.py $(1) $(2)/chains.svh > $(2)/chains.log; \
+  $(call run_simulation,scan_tb,$(2)/simulation.log,$(1) tests/scan_tb.sv,$(NETLIST_CELL_MODELS) $(MACRO_MODELS),,$(2)); \
+  sh tests/verdict.sh check-scan $$? $(2)/chains.log $(2)/simulation.log; }
+endef
+
+check-scan: $(CHECKS)/cells/flavours.done
+	@$(scan_netlist)
+	@$(call scan_check,$(SCAN_NETLIST),$(CHECKS)/scan)
+
+check-scan-selftest: $(CHECKS)/cells/flavours.done
+	@$(scan_netlist)
+	@mkdir -p $(CHECKS)/selftest/scan
+	@python3 tests/scan_chains.py $(SCAN_NETLIST) $(CHECKS)/selftest/scan/chains.svh \
+	  --break $(SCAN_SELFTEST_CHAIN) --copy $(CHECKS)/selftest/scan/netlist.v | grep 'tied low'
+	@{ $(call scan_check,$(CHECKS)/selftest/scan/netlist.v,$(CHECKS)/selftest/scan); } \
+	  > $(CHECKS)/selftest/scan/check.log 2>&1; \
+	  sh tests/expect_failure.sh check-scan 'chain $(SCAN_SELFTEST_CHAIN):' $$? $(CHECKS)/selftest/scan/check.log
+
+# Equivalence check: RTL files, netlist, run folder
+# The reference and a copy of the netlist lose the scan outputs, and scan_en
+# is held at 0. The check runs in the real folder behind the build link, since
+# the checker refuses paths through links, with its inputs one folder below.
+define equivalence_check
+folder=$$(realpath -m $(3)) && rm -rf $$folder/in && mkdir -p $$folder/in && \
+$(call run_reference,$$folder/in/reference.v,$$folder/findings.txt,$$folder/reference.log,xtc,ITERATIONS=$(ITERATIONS),scan_out,$(EQUIVALENCE_LIBERTY),$(1)) && \
+python3 tests/drop_ports.py $(2) $$folder/in/netlist.v --top xtc --port scan_out && \
+$(if $(EQUIVALENCE_HINTS),{ cp -al $(EQUIVALENCE_HINTS) $$folder/in/stages 2>/dev/null || cp -a $(EQUIVALENCE_HINTS) $$folder/in/stages; } && ,) \
+$(call write_equivalence_job,$$folder/job.yaml,xtc,$(EQUIVALENCE_LIBERTY),clk apb_clk,scan_en,$(EQUIVALENCE_BUDGET),$(if $(EQUIVALENCE_HINTS),in/stages)) && \
+{ $(call run_equivalence,$$folder,job.yaml,$$folder/eqcheck.log); status=$$?; } || status=5; \
+$(call equivalence_verdict,$$status,$(2),$$folder/eqcheck.log)
+endef
+
+# Netlist of another ITERATIONS, or older than the RTL
+# Both are told before the long run, and the first fails at once.
+define netlist_stamp
+if [ -f $(BUILD)/synth.sum ]; then \
+  grep -qx 'ITERATIONS=$(ITERATIONS)' $(BUILD)/synth.sum || \
+    { echo "FAIL eqcheck: the netlist in $(BUILD) was synthesized at $$(grep -o 'ITERATIONS=[0-9]*' $(BUILD)/synth.sum), not ITERATIONS=$(ITERATIONS)"; exit 1; }; \
+  grep ' rtl/' $(BUILD)/synth.sum | md5sum --quiet -c 2>/dev/null | sed -n 's/: FAILED$$/ changed since the synthesis in $(subst /,\/,$(BUILD))/p' | sed 's/^/note: /'; \
+fi
+endef
+
+eqcheck:
+	@$(netlist_stamp)
+	@$(call equivalence_check,$(CHECK_RTL),$(EQUIVALENCE_NETLIST),$(CHECKS)/equivalence)
+
+eqcheck-selftest:
+	@$(call patched_rtl,tests/cases/equivalence_block_id.patch,$(CHECKS)/selftest/equivalence)
+	@{ $(call equivalence_check,$(CHECKS)/selftest/equivalence/rtl/*.sv,$(EQUIVALENCE_NETLIST),$(CHECKS)/selftest/equivalence); } \
+	  > $(CHECKS)/selftest/equivalence/check.log 2>&1; \
+	  sh tests/expect_failure.sh eqcheck 'not equivalent' $$? $(CHECKS)/selftest/equivalence/check.log
