@@ -1,5 +1,8 @@
-// Code to linear value by 16 linear segments, two cycles
-module xtc_degamma (
+// Code to linear value by 16 linear segments, two cycles. The result is registered once for every
+// copy in COPY_MASK, so that each reader in the first iteration has a register of its own.
+module xtc_degamma #(
+  parameter logic [4:0] COPY_MASK = 5'b00100
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -7,7 +10,7 @@ module xtc_degamma (
   input  logic [9:0]   in_code,
   input  logic [319:0] segment_table,
   output logic         out_valid,
-  output logic [11:0]  out_value
+  output logic [4:0][11:0] out_value
 );
 
   // Entry j holds the slope in bits 20j+19 .. 20j+12 and the base in 20j+11 .. 20j
@@ -56,7 +59,17 @@ module xtc_degamma (
   // base + (slope * position >> 4), as one sum of 16 base + slope * position, limited to 4095
   assign sum = 13'((20'({base1, 4'd0}) + slope1 * position1) >> 4);
 
-  always_ff @(posedge clk2)
-    out_value <= sum[12] ? 12'hFFF : sum[11:0];
+  for (genvar copy = 0; copy < 5; copy++) begin : result
+    if (COPY_MASK[copy]) begin : kept
+      logic [11:0] value;
+
+      always_ff @(posedge clk2)
+        value <= sum[12] ? 12'hFFF : sum[11:0];
+
+      assign out_value[copy] = value;
+    end else begin : dropped
+      assign out_value[copy] = '0;
+    end
+  end
 
 endmodule

@@ -241,13 +241,20 @@ module xtc_lane #(
   // Iteration chain, stage 0 being the degamma results
   logic [ITERATIONS:0]       chain_valid;
   logic [ITERATIONS:0][95:0] chain_target;
-  logic [ITERATIONS:0][95:0] chain_estimate;
+  logic [ITERATIONS:0][7:0][4:0][11:0] chain_windows;
+  logic [ITERATIONS:0][11:0] chain_estimate;
   logic [ITERATIONS:0][55:0] chain_kernel;
+  logic [ITERATIONS:0][7:0][4:0][16:0] chain_taps;
   logic [ITERATIONS:0]       chain_line_start;
   logic [ITERATIONS:0]       chain_sof;
   logic [ITERATIONS:0]       chain_eol;
 
-  xtc_kernel_store u_kernel_store (
+  // Offsets that the first iteration updates, each reading its five values from copies of its own
+  localparam logic [7:0] FIRST_UPDATE = (ITERATIONS == 1) ? 8'h01 : (ITERATIONS == 2) ? 8'hC7 : 8'hFF;
+
+  xtc_kernel_store #(
+    .TAP_MASK (FIRST_UPDATE)
+  ) u_kernel_store (
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
@@ -256,7 +263,8 @@ module xtc_lane #(
     .write_valid (commit_write),
     .write_index (commit_address),
     .write_entry ({staged_gains, staged_taps}),
-    .read_entry  (chain_kernel[0])
+    .read_kernel (chain_kernel[0]),
+    .read_taps   (chain_taps[0])
   );
 
   // Degamma of the eight codes
@@ -264,8 +272,15 @@ module xtc_lane #(
   logic [2:0] degamma_marks1;
   logic [2:0] degamma_marks2;
 
+  logic [7:0][4:0][11:0] degamma_value;
+
   for (genvar o = 0; o < 8; o++) begin : degamma
-    xtc_degamma u_degamma (
+    localparam logic [4:0] READERS = {FIRST_UPDATE[(o + 6) % 8], FIRST_UPDATE[(o + 7) % 8],
+                                      FIRST_UPDATE[o], FIRST_UPDATE[(o + 1) % 8], FIRST_UPDATE[(o + 2) % 8]};
+
+    xtc_degamma #(
+      .COPY_MASK (READERS)
+    ) u_degamma (
       .clk           (clk),
       .reset         (reset),
       .scan_en       (scan_en),
@@ -273,8 +288,14 @@ module xtc_lane #(
       .in_code       (select_codes[10*o +: 10]),
       .segment_table (degamma_table),
       .out_valid     (degamma_valid[o]),
-      .out_value     (chain_target[0][12*o +: 12])
+      .out_value     (degamma_value[o])
     );
+
+    assign chain_target[0][12*o +: 12] = degamma_value[o][2];
+
+    for (genvar position = 0; position < 5; position++) begin : window
+      assign chain_windows[0][o][position] = degamma_value[(o + position + 6) % 8][position];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -283,7 +304,7 @@ module xtc_lane #(
   end
 
   assign chain_valid[0] = degamma_valid[0];
-  assign chain_estimate[0] = chain_target[0];
+  assign chain_estimate[0] = '0;
   assign {chain_line_start[0], chain_sof[0], chain_eol[0]} = degamma_marks2;
 
   // Iterations. The last updates offset 0 alone, the one before it -2 to 2, and all others the whole ring.
@@ -295,22 +316,25 @@ module xtc_lane #(
     xtc_jacobi_iteration #(
       .UPDATE_MASK (UPDATE),
       .TARGET_MASK (TARGET),
-      .KEEP_KERNEL (k < ITERATIONS)
+      .NEXT_MASK   (TARGET)
     ) u_iteration (
       .clk            (clk),
       .reset          (reset),
       .scan_en        (scan_en),
       .in_valid       (chain_valid[k-1]),
       .in_target      (chain_target[k-1]),
-      .in_estimate    (chain_estimate[k-1]),
+      .in_windows     (chain_windows[k-1]),
       .in_kernel      (chain_kernel[k-1]),
+      .in_taps        (chain_taps[k-1]),
       .in_line_start  (chain_line_start[k-1]),
       .in_sof         (chain_sof[k-1]),
       .in_eol         (chain_eol[k-1]),
       .out_valid      (chain_valid[k]),
       .out_target     (chain_target[k]),
+      .out_windows    (chain_windows[k]),
       .out_estimate   (chain_estimate[k]),
       .out_kernel     (chain_kernel[k]),
+      .out_taps       (chain_taps[k]),
       .out_line_start (chain_line_start[k]),
       .out_sof        (chain_sof[k]),
       .out_eol        (chain_eol[k])
@@ -327,7 +351,7 @@ module xtc_lane #(
     .reset         (reset),
     .scan_en       (scan_en),
     .in_valid      (chain_valid[ITERATIONS]),
-    .in_value      (chain_estimate[ITERATIONS][11:0]),
+    .in_value      (chain_estimate[ITERATIONS]),
     .segment_table (regamma_table),
     .out_valid     (result_valid),
     .out_code      (result_code)
@@ -339,7 +363,8 @@ module xtc_lane #(
   end
 
   assign {result_sof, result_eol} = regamma_marks2;
-  assign unused_chain = ^{degamma_valid[7:1], chain_target[ITERATIONS], chain_estimate[ITERATIONS][95:12],
-                          chain_kernel[ITERATIONS], chain_line_start[ITERATIONS]};
+  assign unused_chain = ^{degamma_valid[7:1], chain_target[ITERATIONS], chain_windows[ITERATIONS],
+                          chain_estimate[ITERATIONS-1:0], chain_kernel[ITERATIONS], chain_taps[ITERATIONS],
+                          chain_line_start[ITERATIONS]};
 
 endmodule
