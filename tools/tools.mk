@@ -1,7 +1,8 @@
 # Tool for each step of the flow
 #
 # Layout scripts in flow/ and scripts/ hold OpenROAD commands only. They run in
-# laypnr, whose databases OpenROAD can't read, so pictures go through DEF.
+# laypnr, whose databases OpenROAD can't read, so the GDS and the picture are
+# made by KLayout from the DEF.
 
 THREADS := 4
 
@@ -15,9 +16,9 @@ define run_layout
 laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null
 endef
 
-# Picture from a DEF: script and log
-define run_picture
-QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null
+# KLayout script: script, its variables (NAME=VALUE) and log
+define run_klayout
+klayout -zz -r $(1) $(addprefix -rd ,$(2)) > $(3) 2>&1 || { tail -5 $(3); exit 1; }
 endef
 
 SIMULATOR := poppy
