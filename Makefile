@@ -2,6 +2,10 @@
 #
 #   make synth                netlist at ITERATIONS (default 2, as the RTL)
 #   make place                every stage up to the placed timing report
+#   make cts                  repair, clock tree and its report at every corner
+#   make route                global and detailed route, the final views
+#   make gds                  GDS of the final layout (also make all)
+#   make signoff              everything, then the whole sign-off run
 #   make picture check        layout picture and own floorplan check
 #
 # A stage reruns only when the checksum of its inputs changes (scripts,
@@ -9,20 +13,26 @@
 
 ITERATIONS ?= 2
 UTILIZATION ?= 58
-CORE_OUTLINE ?=
+# Revision A's core at two iterations. UTILIZATION sizes the core only where
+# this is empty, and at two iterations it would give one too low for the SRAM
+# columns.
+CORE_OUTLINE ?= 0 0 658.8 131.76
 BUILD ?= build/xtc
 PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM
 
 include tools/tools.mk
+include tools/checks.mk
+include tests/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl $(CONSTRAINTS)
 NETLIST := $(BUILD)/synth/xtc.v
 
-.PHONY: all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place picture check clean FORCE
-all: place
+.PHONY: all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
+	repair cts global_route detail_route final route gds signoff picture check clean FORCE
+all: gds
 
 # Checksum stamps
 # $(1) stage, $(2) input files, $(3) make variables that the stage reads
@@ -65,9 +75,40 @@ $(BUILD)/reports/placed.txt: $(BUILD)/report.sum
 report: $(BUILD)/reports/placed.txt
 place: report
 
-# Picture of the placed design
-doc/xtc_placed.png: $(BUILD)/detail_place.odb flow/picture.tcl
-	$(call run_picture,flow/picture.tcl,$(BUILD)/picture.log)
+# Repair, clock tree and routing
+$(eval $(call layout_stage,repair,$(BUILD)/detail_place.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/repair.odb))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
+$(eval $(call layout_stage,final,$(BUILD)/detail_route.odb))
+
+# SLVT share of the cells, which stops the flow above 32%
+$(BUILD)/reports/vt_share_%.txt: $(BUILD)/%.odb scripts/vt_share.tcl
+	@mkdir -p $(@D)
+	STAGE=$* $(call run_layout,scripts/vt_share.tcl,$(BUILD)/vt_share_$*.log) || { tail -4 $(BUILD)/vt_share_$*.log; rm -f $@; exit 1; }
+$(BUILD)/cts.odb: | $(BUILD)/reports/vt_share_repair.txt
+
+# Insertion delay and skew at every corner
+$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/%.odb scripts/clock_tree.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	STAGE=$* $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/clock_tree_$*.log)
+
+cts: $(BUILD)/reports/clock_tree_cts.txt
+route: cts final $(BUILD)/reports/vt_share_final.txt $(BUILD)/reports/clock_tree_final.txt
+
+# GDS, merged from the final DEF and the cell layouts
+$(BUILD)/xtc.gds: $(BUILD)/final.odb scripts/gds.py
+	$(call run_klayout,scripts/gds.py,platform=$(PLATFORM) def=$(BUILD)/final.def gds=$@,$(BUILD)/gds.log)
+gds: $(BUILD)/xtc.gds route
+
+# Sign-off of the final layout, one whole run at a time
+SIGNOFF_OUT ?= build/signoff/xtc
+signoff: gds
+	signoff run signoff/xtc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
+
+# Picture of the routed design
+doc/xtc_placed.png: $(BUILD)/final.odb scripts/picture.py
+	$(call run_klayout,scripts/picture.py,platform=$(PLATFORM) def=$(BUILD)/final.def png=$@,$(BUILD)/picture.log)
 picture: doc/xtc_placed.png
 
 # Own floorplan and scan check, on the placed database

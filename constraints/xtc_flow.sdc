@@ -11,8 +11,10 @@ source [file join [file dirname [info script]] xtc_common.sdc]
 # Test ports into the APB domain
 # scan_en and test_mode are timed on clk but also reach the APB flops, clock
 # gates and reset bypass. Both are static while apb_clk runs at speed, so we
-# bound those paths like the other crossings.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
+# give those paths the eight core periods of scan_en below. One period is too
+# tight once the tree is built, because the port delay then counts from the
+# mean clk arrival (about 310 ps) and this bound ignores clock latency.
+set_max_delay [expr {8 * $core_period}] -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
 
 # Scan enable

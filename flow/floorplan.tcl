@@ -258,15 +258,18 @@ if {[dict size $line_buffers] != 3 || [dict size $kernel_stores] != 3} {
 # SRAM pins on tracks: the M4 pins need y on 0.048k, and the M5 vias onto
 # them x on 0.048k for R0 and 0.008 + 0.048k for MY.
 set m5_pitch [um 0.048]
+# SRAMs standing back to back keep the 72 nm that M4 asks of wide metal
+# between their M4 obstructions, which the next track alone (40 nm) misses.
+set wide_spacing [um 0.072]
 proc place_pairs {memories x_start y orient_pattern} {
-    global channel m5_pitch
+    global channel m5_pitch wide_spacing
     set x $x_start
     foreach {index inst} $memories {
         set master [$inst getMaster]
         set width [$master getWidth]
         set orient [lindex $orient_pattern [expr {$index % 2}]]
         if {$orient eq "MY"} {
-            set x [snap_up $x $m5_pitch 8]
+            set x [snap_up [expr {$x + $wide_spacing}] $m5_pitch 8]
             place_macro -macro_name [$inst getName] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -orientation MY -exact
             set x [expr {$x + $width + $channel}]

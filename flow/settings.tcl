@@ -23,6 +23,10 @@ lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fake
 
 set constraints constraints/xtc_flow.sdc
 
+# Fast corner, for hold from the clock tree on. The SRAMs have one view, so
+# both corners share it.
+set fast_libraries [string map {_SS_ _FF_} $libraries]
+
 # Cells
 set tap_cell TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
@@ -44,6 +48,41 @@ proc load_stage {stage {timing constraints}} {
     source $platform/setRC.tcl
     set_dont_use $dont_use
     set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Stage databases timed at the slow and the fast corner
+proc load_corners {stage} {
+    global build libraries fast_libraries constraints platform dont_use
+    define_corners slow fast
+    read_db $build/$stage.odb
+    foreach library $libraries {
+        read_liberty -corner slow $library
+    }
+    foreach library $fast_libraries {
+        read_liberty -corner fast $library
+    }
+    read_sdc $constraints
+    source $platform/setRC.tcl
+    # Clock nets are routed on M5 and above, not at the platform's average.
+    set_wire_rc -clock -layer M5
+    set_dont_use $dont_use
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Timing summary and worst paths of a stage
+proc report_stage {stage} {
+    global build
+    set reports $build/reports
+    file mkdir $reports
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/${stage}_paths.txt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_hold.txt
+    set summary [open $reports/$stage.txt w]
+    puts $summary "setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+    puts $summary "hold WNS [format %.1f [sta::worst_slack -min]] ps, TNS [format %.1f [sta::total_negative_slack -min]] ps"
+    puts $summary "setup endpoints failing [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+    close $summary
+    report_design_area >> $reports/$stage.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/$stage.txt
 }
 
 proc save_stage {stage} {
