@@ -23,3 +23,9 @@ endef
 
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
+
+# Every tool of the flow and the checks, installed on the machine
+tool-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
