@@ -46,6 +46,7 @@ module xtc #(
   logic       core_reset_synchronized_n;
   logic       core_reset_root;
   logic       apb_reset_synchronized_n;
+  logic       apb_reset_root;
   logic       apb_reset;
   logic       reset_trunk_west;
   logic       reset_trunk_middle;
@@ -150,7 +151,12 @@ module xtc #(
     .data_out (core_reset_synchronized_n)
   );
 
-  assign core_reset_root = test_mode ? !rst_n : !core_reset_synchronized_n;
+  xtc_reset_bypass core_reset_bypass (
+    .test_mode      (test_mode),
+    .reset_pin_n    (rst_n),
+    .synchronized_n (core_reset_synchronized_n),
+    .reset          (core_reset_root)
+  );
 
   // Reset tree
   // Two register levels, because one level cannot cross the die in a cycle.
@@ -179,8 +185,15 @@ module xtc #(
     .data_out (apb_reset_synchronized_n)
   );
 
+  xtc_reset_bypass apb_reset_bypass (
+    .test_mode      (test_mode),
+    .reset_pin_n    (apb_rst_n),
+    .synchronized_n (apb_reset_synchronized_n),
+    .reset          (apb_reset_root)
+  );
+
   always_ff @(posedge apb_clk) begin
-    apb_reset <= test_mode ? !apb_rst_n : !apb_reset_synchronized_n;
+    apb_reset <= apb_reset_root;
   end
 
   // West units

@@ -21,13 +21,17 @@ module xtc_transport_stage #(
   for (genvar stage = 1; stage <= STAGES; stage++) begin : stages
     logic data_clk;
 
+    logic held_valid;
+
     always_ff @(posedge clk) begin
       if (reset) begin
-        valid[stage] <= 1'b0;
+        held_valid <= 1'b0;
       end else begin
-        valid[stage] <= valid[stage-1];
+        held_valid <= valid[stage-1];
       end
     end
+
+    assign valid[stage] = held_valid;
 
     xtc_clock_gate data_gate (
       .clk       (clk),
@@ -36,9 +40,13 @@ module xtc_transport_stage #(
       .gated_clk (data_clk)
     );
 
+    logic [WIDTH-1:0] held;
+
     always_ff @(posedge data_clk) begin
-      data[stage] <= data[stage-1];
+      held <= data[stage-1];
     end
+
+    assign data[stage] = held;
   end
 
   assign valid_out = valid[STAGES];

@@ -7,7 +7,8 @@ MACRO_MODELS ?= sim/fakeram_256x128.v sim/fakeram_256x64.v
 
 # The RTL instantiates only the clock gate cell. Its kit model needs the
 # primitives that the buffer file defines.
-RTL_CELL_MODELS = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+RTL_CELL_MODELS = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v
 
 LATENCY_ITERATIONS ?= 2 3 4 5
 LATENCY_COLUMNS ?= 480
