@@ -13,10 +13,9 @@
 
 ITERATIONS ?= 2
 UTILIZATION ?= 58
-# Revision A's core at two iterations. UTILIZATION sizes the core only where
-# this is empty, and at two iterations it would give one too low for the SRAM
-# columns.
-CORE_OUTLINE ?= 0 0 658.8 131.76
+# Revision A's core, frozen from the 58% sizing of the two-iteration netlist
+# (57.99%). UTILIZATION sizes the core only where this is empty.
+CORE_OUTLINE ?= 0 0 583.2 116.64
 BUILD ?= build/xtc
 PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM
@@ -30,7 +29,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl $(CONSTRAINTS)
 NETLIST := $(BUILD)/synth/xtc.v
 
-.PHONY: all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
+.PHONY: ci all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route final route gds signoff picture check clean FORCE
 all: gds
 
@@ -115,6 +114,28 @@ picture: doc/xtc_placed.png
 check: $(BUILD)/detail_place.odb scripts/check_floorplan.tcl
 	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check.log) || { cat $(BUILD)/check.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(BUILD)/check.log
+
+# Continuous integration
+# Each step runs even after an earlier one failed, and the last line counts
+# them. The routed netlist feeds the scan and equivalence checks.
+CI_OUT ?= build/signoff
+CI_STEPS = \
+	"signoff run signoff/xtc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function" \
+	"$(MAKE) --no-print-directory gds" \
+	"$(MAKE) --no-print-directory check" \
+	"python3 scripts/flow_gate.py $(BUILD) signoff/pending" \
+	"signoff run signoff/xtc.toml --early $(BUILD)/detail_place.def --out $(CI_OUT)/ci_early" \
+	"$(MAKE) --no-print-directory check-four-state check-latency" \
+	"$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD)/final.v" \
+	"$(MAKE) --no-print-directory eqcheck EQUIVALENCE_NETLIST=$(BUILD)/final.v"
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)
