@@ -103,7 +103,11 @@ gds: $(BUILD)/xtc.gds route
 # Sign-off of the final layout, one whole run at a time
 SIGNOFF_OUT ?= build/signoff/xtc
 signoff: gds
-	signoff run signoff/xtc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/xtc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
+	status=$$?; \
+	$(MAKE) --no-print-directory check checks SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v || status=1; \
+	python3 scripts/flow_gate.py $(BUILD) signoff/pending || status=1; \
+	exit $$status
 
 # Picture of the routed design
 doc/xtc_placed.png: $(BUILD)/final.odb scripts/picture.py
@@ -124,6 +128,7 @@ CI_STEPS = \
 	"$(MAKE) --no-print-directory gds" \
 	"$(MAKE) --no-print-directory check" \
 	"python3 scripts/flow_gate.py $(BUILD) signoff/pending" \
+	"signoff run signoff/xtc.toml --only grid --out $(CI_OUT)/ci_grid" \
 	"signoff run signoff/xtc.toml --early $(BUILD)/detail_place.def --out $(CI_OUT)/ci_early" \
 	"$(MAKE) --no-print-directory check-four-state check-latency" \
 	"$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD)/final.v" \

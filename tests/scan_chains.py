@@ -47,6 +47,9 @@ class Netlist:
             return []
         seen.add(net)
         found = []
+        # A routed netlist drives the port net itself through an output buffer
+        if net.startswith("scan_out["):
+            found.append(("port", net, inversions))
         for target in self.aliases.get(net, []):
             if target.startswith("scan_out["):
                 found.append(("port", target, inversions))
