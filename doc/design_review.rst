@@ -9,7 +9,9 @@ run that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
 from the second. Row 18 was found while the specification was written.
 
 The Status column says whether the covering test or run exists and passes at
-the commit that the README names.
+the commit that the README names. The bench runs are those of the sign-off
+command's bench check, the own checks are described in the README, and the
+runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,8 @@ the commit that the README names.
        12 + 5 ITERATIONS (specification, *Pipeline and latency*).
      - Own latency measurement in simulation at the chosen count, and the
        derivation for 2 to 5 in the specification.
-     - open
+     - passes (22 against 23)
+
    * - 2
      - A bank was released only when its line had been read out, so with
        back-to-back lines each input line waits about 10 cycles and four
@@ -39,7 +42,8 @@ the commit that the README names.
      - A bank is released when the window has fetched its line's last word.
      - Bench run ``test=workload``: four 3840-pixel lines back to back,
        ``FIGURE pixels_per_cycle``.
-     - open
+     - passes (1.000)
+
    * - 3
      - A 40-entry credit FIFO covers only the forward pixels. At five
        iterations the credit loop is about 41 cycles and the output falls to
@@ -49,7 +53,8 @@ the commit that the README names.
        iterations plus a margin.
      - Bench runs ``test=workload`` and ``test=stalls`` (ready dropped and
        raised in bursts, order and no loss checked).
-     - open
+     - passes
+
    * - 4
      - The eye word applied at the output line start, but the read side
        chooses the mapping and kernel quarter about 36 cycles earlier, so a
@@ -59,7 +64,8 @@ the commit that the README names.
        pixel applies to all of output line N, a later one to N + 1.
      - Bench run ``test=eye``: words just before, in and just after that
        cycle, checked line by line.
-     - open
+     - passes
+
    * - 5
      - The request and acknowledge toggles both sit at 1 after an odd number
        of accesses. A core reset alone clears the core's reference and
@@ -73,7 +79,8 @@ the commit that the README names.
      - Bench runs ``test=reset_core`` and ``test=reset_apb``: each reset alone
        in mid-traffic with both toggle parities, then an access in the first
        cycle after it ends.
-     - open
+     - passes
+
    * - 6
      - Configuration registers gated by register write never see an edge
        during a synchronous reset and keep their old value (or X).
@@ -82,7 +89,8 @@ the commit that the README names.
        reset is applied.
      - Bench run ``test=registers`` (write, reset at minimum length, read the
        reset values) and the own four-state simulation from X.
-     - open
+     - passes
+
    * - 7
      - Degamma and regamma tables in the west strip put about 1,600 wires
        east-west across the red lane and a 650 to 810 ps path to the blue
@@ -92,7 +100,8 @@ the commit that the README names.
        narrow register write bus with a register stage every 200 um. Codes
        travel east as 10-bit codes.
      - Congestion map and placed timing of the first floorplan (runs/).
-     - open
+     - recorded (runs/)
+
    * - 8
      - Two rows of SRAMs that touched put the outer row's pins on the inner
        row's obstruction, so 1,602 pins had no access point.
@@ -100,7 +109,8 @@ the commit that the README names.
      - The SRAMs now stand upright in pairs that face a shared pin channel
        (row 13), and pin access is proven on the first floorplan.
      - The router's pin-access step on the first floorplan (runs/).
-     - open
+     - passes (no pin without access)
+
    * - 9
      - Every clock gate takes scan_en on its test enable, and the flow's
        timer passes no edge through an ICG whose test enable is held at 1, so
@@ -110,7 +120,8 @@ the commit that the README names.
        sign-off modes set them by case analysis.
      - Sign-off hold in mode ``shift`` at FF, and the own scan shift
        simulation through every chain.
-     - open
+     - passes (hold +4.8 ps, 16 chains)
+
    * - 10
      - A revision B strip of 11.44 um is 238.3 M4 pitches, so kept pins fall
        off their tracks.
@@ -118,7 +129,8 @@ the commit that the README names.
      - Superseded by row 15: revision B keeps revision A's coordinates and
        tracks and moves only the south edge, by whole rows.
      - The pin comparison script between the two revisions.
-     - open
+     - not built
+
    * - 11
      - 132 multipliers a lane at 190 to 380 cells each give 110,000 to
        180,000 cells at four iterations, past what one sign-off run fits.
@@ -127,7 +139,8 @@ the commit that the README names.
        within 2 to 5 to come nearest 87,000. Rows 1 and 3 hold over that
        range.
      - Cell counts of the first synthesis and of the chosen count (runs/).
-     - open
+     - recorded (runs/)
+
    * - 12
      - The locked limit cells = 174000 lets the size check accept up to
        261,000 synthesized cells.
@@ -135,7 +148,8 @@ the commit that the README names.
      - No change. The limit is a ceiling against a runaway netlist. The
        planned size is held by row 11's rule.
      - As for row 11.
-     - open
+     - recorded
+
    * - 13
      - Every SRAM was rotated by 90 degrees so that its pins face south or
        north. ASAP7 is a FinFET process with fins and gates in one fixed
@@ -147,7 +161,8 @@ the commit that the README names.
        north edge and kernel pairs on the south edge in other x ranges.
      - The own floorplan check (macro orientation), run in CI, and the
        placed congestion of the new floorplan.
-     - open
+     - passes
+
    * - 14
      - The plan formed the clip-gain product ahead of the loop but never said
        what it multiplies. The model could carry half of a clipped 100 while
@@ -160,7 +175,8 @@ the commit that the README names.
        and select.
      - Bench run ``test=clipping`` against the reference model, and the
        residual loop's slack in placed timing.
-     - open
+     - passes
+
    * - 15
      - Raising revision B's south edge by 11.52 um (42.67 rows) puts every
        cell 18 nm off revision A's row and fin grid, which only chip assembly
@@ -174,6 +190,7 @@ the commit that the README names.
      - The pin comparison script and the revision B floorplan (not built
        yet).
      - not built
+
    * - 16
      - A lane that skips one kernel read after 16 cycles of waiting cannot
        stall alone in a pipeline without backpressure, so it would either
@@ -185,7 +202,8 @@ the commit that the README names.
      - Bench run ``test=kernel_traffic``: writes to the quarter in use and to
        another one during traffic, old and new entries checked, at most one
        cycle lost.
-     - open
+     - passes
+
    * - 17
      - With a registered pix_out_ready the output register loads the next
        pixel in the cycle in which ready first falls, so a pixel is lost.
@@ -196,7 +214,8 @@ the commit that the README names.
        plan.
      - Bench run ``test=stalls`` (ready dropped in single cycles and bursts),
        and the pix_out_ready path in sign-off timing.
-     - open
+     - passes
+
    * - 18
      - The plan counted nine view updates a lane at two iterations. With a
        reach of two views the second-to-last iteration needs only offsets -2
@@ -205,4 +224,4 @@ the commit that the README names.
      - The specification gives 6, 14, 22 and 30 updates for 2 to 5
        iterations.
      - The reference model's U(k) sets and the cell counts in runs/.
-     - open
+     - recorded

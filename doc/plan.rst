@@ -392,9 +392,10 @@ The 24 macros take 25,281 um2. Revision A's core is sized from the
 synthesized cell area at 58% and a 5:1 aspect. Its height is a whole number
 of 8-row steps (2.16 um), where the 0.270 um rows and the 0.048 um M4 tracks
 of the SRAM pins meet, and its width a multiple of 0.432 um, where the sites
-meet the M5 tracks. At two iterations the synthesized cells take 13,836 um2
-and the taps 332 um2, which with the SRAMs gives a core of 583.20 um by
-116.64 um (54 steps) at 57.99%. Revision B raises the south edge by the
+meet the M5 tracks. At two iterations the synthesized cells took 13,836 um2
+and the taps 332 um2, which with the SRAMs gave a core of 583.20 um by
+116.64 um (54 steps) at 57.99%. That outline is now fixed, and the netlist
+of the first sign-off run fills it to 57.85%. Revision B raises the south edge by the
 fewest 8-row steps that bring utilization to 64% or more: five steps
 (10.80 um) give 63.9% and six (12.96 um, 48 rows) give 65.2%, so revision B
 takes six. It keeps revision A's
