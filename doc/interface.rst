@@ -188,9 +188,9 @@ APB access against a core reset          ends with PSLVERR = 1 once the APB side
                                          may not take effect, and the reset clears it anyway
 APB access against an APB reset          dropped; the core ignores requests during the reset and
                                          neither replays nor invents an access afterwards
-access in the first cycle after an      carried out normally
+access in the first cycle after an       carried out normally
 APB reset
-access in the first cycle after a       ends with PSLVERR = 1 while the APB side still sees the core
-core reset                              in reset (up to 4 APB cycles after ``rst_n`` rises), then
-                                        carried out normally
+access in the first cycle after a        ends with PSLVERR = 1 while the APB side still sees the core
+core reset                               in reset (up to 4 APB cycles after ``rst_n`` rises), then
+                                         carried out normally
 =======================================  ============================================================

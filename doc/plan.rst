@@ -185,7 +185,7 @@ tap, step, clip gain       8-bit unsigned, 1/128       0 to 1.992
 error e, correction u, a   14-bit signed               -8192 to 8191
 residual r                 14-bit signed               -8192 to 4096
 lens phase accumulator     20-bit unsigned fraction    0 to 1 - 2^-20
-eye offset                 10-bit fraction of a period
+eye offset                 10-bit period fraction
 =========================  ==========================  ===================
 
 Structure
@@ -344,7 +344,7 @@ Reset                   What it does                                          Wh
 ======================  ====================================================  =================================
 ``rst_n`` alone         Clears every valid, the banks, the line and row       APB accesses end with PSLVERR = 1
                         counters, the credits, the FIFO and the output        from the APB cycle in which the
-                        register, resets the configuration registers and     APB side sees the core in reset
+                        register, resets the configuration registers and      APB side sees the core in reset
                         tables, drops staged and pending kernel writes,       until the core leaves it. None is
                         and holds ``pix_in_ready`` and ``pix_out_valid``      lost or replayed.
                         low. Kernel SRAM contents are kept.

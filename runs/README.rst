@@ -1,0 +1,143 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the SS corner
+(0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty, in ps. Placed
+figures use placement parasitics and ideal clocks. Each run's record is the
+file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ITERATIONS
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - size-4
+     - 4
+     - synthesis
+     - -149 (estimate)
+     -
+     -
+     -
+     -
+     - 177,434
+     - 51,022
+     - 2026-12-22-size.rst
+   * - size-3
+     - 3
+     - synthesis
+     - -130 (estimate)
+     -
+     -
+     -
+     -
+     - 119,631
+     - 43,258
+     - 2026-12-22-size.rst
+   * - size-2
+     - 2
+     - synthesis
+     - -97 (estimate)
+     -
+     -
+     -
+     -
+     - 70,492
+     - 36,228
+     - 2026-12-22-size.rst
+   * - place-4a
+     - 4
+     - detailed placement
+     - -377.7
+     - -2,832,624
+     - -6.5
+     - peak 122%
+     -
+     - 166,280
+     -
+     - 2026-12-22-first-floorplan.rst
+   * - place-4b
+     - 4
+     - detailed placement
+     - -151.9
+     - -306,710
+     - -9.0
+     - peak 120%
+     -
+     - 166,280
+     - 54,307
+     - 2026-12-22-first-floorplan.rst
+   * - place-2a
+     - 2
+     - detailed placement, no repair
+     - -96.0
+     - -24,135
+     - 
+     - 
+     -
+     - 75,941
+     - 36,752
+     - 2026-12-22-datapath-timing.rst
+   * - place-2b
+     - 2
+     - detailed placement, no repair
+     - -93.9
+     - -6,745
+     - about -9
+     -
+     -
+     - 85,654
+     - 38,603
+     - 2026-12-22-datapath-timing.rst
+   * - place-2a
+     - 2
+     - detailed placement, no repair
+     - -96.0
+     - -24,135
+     -
+     -
+     -
+     - 75,941
+     - 36,752
+     - 2026-12-22-datapath-timing.rst
+   * - place-2b
+     - 2
+     - detailed placement, no repair
+     - -93.9
+     - -6,745
+     - about -9
+     -
+     -
+     - 85,654
+     - 38,603
+     - 2026-12-22-datapath-timing.rst
+   * - route-2a
+     - 2
+     - GDS, 47% utilization, whole sign-off
+     - +14.2 (sign-off +13.5)
+     - 0
+     - +6.2 (sign-off FF +4.8)
+     - 0
+     - 0
+     - 92,838 placed
+     - 40,386 placed
+     - 2026-12-22-first-route.rst
+   * - route-2b
+     - 2
+     - GDS, 58% outline
+     - +4.6
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 100,122 placed
+     - 42,510 placed
+     - 2026-12-22-first-route.rst

@@ -1,0 +1,15 @@
+name,figure,value
+xtc,bench_pixels_per_cycle,1
+xtc,cell_area_um2,16897.2
+xtc,core_area_um2,68024.4
+xtc,die_area_um2,68024.4
+xtc,excepted_endpoints,340
+xtc,exceptions,10
+xtc,hold_slack_ns,0.003216
+xtc,max_delays_ns,0.6779
+xtc,period_ns,0.6779
+xtc,power_mw,227.419
+xtc,setup_slack_ns,0.008705
+xtc,synth_cells,84748
+xtc,timed_endpoints,93052
+xtc,wire_length_um,757580
