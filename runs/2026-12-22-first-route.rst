@@ -96,3 +96,19 @@ were run again alone:
 
 The power and IR figures rest on the SRAMs' typical-only view and the
 specification's 5 mW and 3 mW per SRAM, so they are estimates.
+
+A whole run on the same build with the regenerated feed points and without
+the cleared pending rows then ended in ``SIGNOFF PASS`` (25 minutes at eight
+threads, out folder build/signoff/xtc_full):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 431 s
+   PASS  ir           2 of 2 items passed, 1082 s
+   PASS  drc          3 of 3 items passed, 1382 s
+   PASS  mutants      2 of 2 items passed, 1480 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS xtc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not checked by that run or the own checks: revision B, the pin comparison,
+and hand-off views other than the GDS, DEF and netlist.

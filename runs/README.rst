@@ -132,7 +132,7 @@ file named in the last column.
      - 2026-12-22-first-route.rst
    * - route-2b
      - 2
-     - GDS, 58% outline
+     - GDS, 58% outline, SIGNOFF PASS
      - +4.6
      - 0
      - +3.3
