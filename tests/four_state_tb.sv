@@ -6,45 +6,6 @@ module four_state_tb;
   parameter int COLUMNS = 12;
   parameter int IDLE_CYCLES = 400;
 
-  localparam real CLK_PERIOD = 0.6779;
-  localparam real APB_PERIOD = 10.0;
-
-  logic        clk = 0;
-  logic        rst_n = 0;
-  logic        apb_clk = 0;
-  logic        apb_rst_n = 0;
-  logic [29:0] pix_in_data = '0;
-  logic        pix_in_valid = 0;
-  logic        pix_in_sof = 0;
-  logic        pix_in_eol = 0;
-  logic        pix_in_ready;
-  logic [29:0] pix_out_data;
-  logic        pix_out_valid;
-  logic        pix_out_sof;
-  logic        pix_out_eol;
-  logic        pix_out_ready = 1;
-  logic [15:0] eye_word = '0;
-  logic        eye_valid = 0;
-  logic        apb_psel = 0;
-  logic        apb_penable = 0;
-  logic        apb_pwrite = 0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic        test_mode = 0;
-  logic        scan_en = 0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-
-  xtc #(
-    .ITERATIONS (ITERATIONS)
-  ) dut (.*);
-
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
-  always #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
-
   `include "xtc_drive.svh"
 
   // Reset windows
