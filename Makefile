@@ -12,13 +12,31 @@
 # constraints, the database before it and its make variables).
 
 ITERATIONS ?= 2
+PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+
+# Revisions
+# Revision A's core is frozen from the 58% sizing of the two-iteration
+# netlist (57.99%); UTILIZATION sizes the core only where CORE_OUTLINE is
+# empty, and is the floorplan check's target. Revision B keeps revision A's
+# coordinates and cedes the 42 southernmost rows (11.34 um) to the south
+# neighbour, for 64%. It is laid out from revision A's netlist.
+REVISION ?= A
+SYNTH_BUILD := build/xtc
+ifeq ($(REVISION),A)
 UTILIZATION ?= 58
-# Revision A's core, frozen from the 58% sizing of the two-iteration netlist
-# (57.99%). UTILIZATION sizes the core only where this is empty.
 CORE_OUTLINE ?= 0 0 583.2 116.64
 BUILD ?= build/xtc
-PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM
+SIGNOFF_CONFIG := signoff/xtc.toml
+else ifeq ($(REVISION),B)
+UTILIZATION ?= 64
+CORE_OUTLINE ?= 0 11.34 583.2 116.64
+BUILD ?= build/xtc_revb
+SIGNOFF_CONFIG := signoff/xtc_revb.toml
+else
+$(error REVISION is A or B, not $(REVISION))
+endif
+NETLIST := $(SYNTH_BUILD)/synth/xtc.v
+export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM NETLIST
 
 include tools/tools.mk
 include tools/checks.mk
@@ -27,26 +45,30 @@ include tests/checks.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl $(CONSTRAINTS)
-NETLIST := $(BUILD)/synth/xtc.v
 
-.PHONY: ci all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
+.PHONY: ci signoff-revision check-pins all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route final route gds signoff picture check clean FORCE
 all: gds
 
 # Checksum stamps
 # $(1) stage, $(2) input files, $(3) make variables that the stage reads
+# The temporary file carries the shell's process id, since CI runs both
+# revisions at once and they share the synthesis stamp.
 define stamp
 $(BUILD)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ md5sum $(2); echo '$(3)'; } > $$@.$$$$$$$$ && \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-# Synthesis
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS)))
-$(NETLIST): $(BUILD)/synth.sum
+# Synthesis, in revision A's build folder for both revisions
+$(SYNTH_BUILD)/synth.sum: $(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
 	@mkdir -p $(@D)
-	$(call run_synthesis,$@,$(ITERATIONS),$(BUILD)/synth,$(RTL))
+	@{ md5sum $(filter-out FORCE,$^); echo 'ITERATIONS=$(ITERATIONS)'; } > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+$(NETLIST): $(SYNTH_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth,$(RTL))
 synth: $(NETLIST)
 
 # Layout stages, each from the database before it
@@ -101,12 +123,24 @@ $(BUILD)/xtc.gds: $(BUILD)/final.odb scripts/gds.py
 gds: $(BUILD)/xtc.gds route
 
 # Sign-off of the final layout, one whole run at a time
-SIGNOFF_OUT ?= build/signoff/xtc
-signoff: gds
-	signoff run signoff/xtc.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
+# make signoff builds and signs off both revisions one after the other, with
+# the own checks of each, and then compares their pins.
+SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD))
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+signoff-revision: gds
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	$(MAKE) --no-print-directory check checks SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v || status=1; \
 	python3 scripts/flow_gate.py $(BUILD) signoff/pending || status=1; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=A signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=B signoff-revision || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 # Picture of the routed design
@@ -121,23 +155,52 @@ check: $(BUILD)/detail_place.odb scripts/check_floorplan.tcl
 
 # Continuous integration
 # Each step runs even after an earlier one failed, and the last line counts
-# them. The routed netlist feeds the scan and equivalence checks.
+# them. After synthesis, revision B's layout and checks run in the background
+# beside revision A's, each with its own log, and the pin comparison waits
+# for both. The routed netlist feeds the scan and equivalence checks.
 CI_OUT ?= build/signoff
-CI_STEPS = \
+CI_STEPS_A = \
 	"signoff run signoff/xtc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function" \
-	"$(MAKE) --no-print-directory gds" \
-	"$(MAKE) --no-print-directory check" \
-	"python3 scripts/flow_gate.py $(BUILD) signoff/pending" \
+	"$(MAKE) --no-print-directory REVISION=A gds" \
+	"$(MAKE) --no-print-directory REVISION=A check" \
+	"python3 scripts/flow_gate.py build/xtc signoff/pending" \
 	"signoff run signoff/xtc.toml --only grid --out $(CI_OUT)/ci_grid" \
-	"signoff run signoff/xtc.toml --early $(BUILD)/detail_place.def --out $(CI_OUT)/ci_early" \
+	"signoff run signoff/xtc.toml --early build/xtc/detail_place.def --out $(CI_OUT)/ci_early" \
 	"$(MAKE) --no-print-directory check-four-state check-latency" \
-	"$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD)/final.v" \
-	"$(MAKE) --no-print-directory eqcheck EQUIVALENCE_NETLIST=$(BUILD)/final.v"
+	"$(MAKE) --no-print-directory REVISION=A check-scan SCAN_NETLIST=build/xtc/final.v" \
+	"$(MAKE) --no-print-directory REVISION=A check-equivalence EQUIVALENCE_NETLIST=build/xtc/final.v"
+CI_STEPS_B = \
+	"$(MAKE) --no-print-directory REVISION=B gds" \
+	"$(MAKE) --no-print-directory REVISION=B check" \
+	"python3 scripts/flow_gate.py build/xtc_revb signoff/pending" \
+	"signoff run signoff/xtc_revb.toml --only grid --out $(CI_OUT)/ci_grid_revb" \
+	"signoff run signoff/xtc_revb.toml --early build/xtc_revb/detail_place.def --out $(CI_OUT)/ci_early_revb"
+CI_STEPS_AFTER = \
+	"$(MAKE) --no-print-directory check-pins"
+
+define ci_steps
+passed=0; failed=0; \
+for step in $(1); do \
+    echo "== $$step"; \
+    if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+done; \
+echo "$$passed $$failed" > $(2)
+endef
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	@mkdir -p $(CI_OUT) && rm -f $(CI_OUT)/ci_*.count
+	@$(MAKE) --no-print-directory synth || echo "synthesis failed"
+	@{ $(call ci_steps,$(CI_STEPS_B),$(CI_OUT)/ci_revb.count); } > $(CI_OUT)/ci_revb.log 2>&1 & \
+	revision_b=$$!; \
+	$(call ci_steps,$(CI_STEPS_A),$(CI_OUT)/ci_reva.count); \
+	wait $$revision_b; \
+	echo "== revision B (log $(CI_OUT)/ci_revb.log)"; \
+	grep -E '^(== |step failed|PASS|FAIL|SIGNOFF)' $(CI_OUT)/ci_revb.log; \
+	$(call ci_steps,$(CI_STEPS_AFTER),$(CI_OUT)/ci_after.count); \
+	passed=0; failed=0; \
+	for count in $(CI_OUT)/ci_reva.count $(CI_OUT)/ci_revb.count $(CI_OUT)/ci_after.count; do \
+	    if [ -f $$count ]; then read p f < $$count; else p=0; f=1; echo "no step count in $$count"; fi; \
+	    passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

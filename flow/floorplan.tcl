@@ -8,7 +8,7 @@ foreach lef $lefs {
 foreach library $libraries {
     read_liberty $library
 }
-read_verilog $build/synth/xtc.v
+read_verilog $::env(NETLIST)
 link_design $top
 read_sdc $constraints
 source $platform/setRC.tcl
@@ -87,18 +87,20 @@ for {set y $y0} {$y + $row_pitch <= $y1} {incr y $row_pitch} {
 
 # Tracks
 # Offsets count from y = 0 and x = 0 whatever the outline, as for the rows.
-foreach {layer x_offset x_pitch y_offset y_pitch} {
-    M1 0.009 0.036 0.009 0.036
-    M3 0.009 0.036 0.009 0.036
-    M4 0.009 0.036 0.012 0.048
-    M5 0.012 0.048 0.012 0.048
-    M6 0.012 0.048 0.016 0.064
-    M7 0.016 0.064 0.016 0.064
+# The first track of a layer lies at least half a wire inside the edge, since
+# on a raised south edge the kept grid can put a track right on it.
+foreach {layer x_offset x_pitch y_offset y_pitch half_width} {
+    M1 0.009 0.036 0.009 0.036 0.009
+    M3 0.009 0.036 0.009 0.036 0.009
+    M4 0.009 0.036 0.012 0.048 0.012
+    M5 0.012 0.048 0.012 0.048 0.012
+    M6 0.012 0.048 0.016 0.064 0.016
+    M7 0.016 0.064 0.016 0.064 0.016
 } {
     set x_pitch [um $x_pitch]
     set y_pitch [um $y_pitch]
-    set x_start [expr {[snap_up $x0 $x_pitch [um $x_offset]] - $x0}]
-    set y_start [expr {[snap_up $y0 $y_pitch [um $y_offset]] - $y0}]
+    set x_start [expr {[snap_up [expr {$x0 + [um $half_width]}] $x_pitch [um $x_offset]] - $x0}]
+    set y_start [expr {[snap_up [expr {$y0 + [um $half_width]}] $y_pitch [um $y_offset]] - $y0}]
     make_tracks $layer -x_offset [expr {$x_start / double($dbu)}] -x_pitch [expr {$x_pitch / double($dbu)}] \
         -y_offset [expr {$y_start / double($dbu)}] -y_pitch [expr {$y_pitch / double($dbu)}]
 }
@@ -299,9 +301,11 @@ foreach lane {0 1 2} {
     set memories [lsort -integer -stride 2 -index 0 [dict get $kernel_stores $lane]]
     set width [[[lindex $memories 1] getMaster] getWidth]
     set group_width [expr {4 * $width + 2 * $channel + 2 * $m5_pitch}]
-    set south_y [snap_up $y0 $m5_pitch 0]
+    # On a raised south edge the SRAMs go up to the next 8-row step, where
+    # their M4 pins meet the tracks kept from y = 0.
+    set south_y [snap_up $y0 [um 2.16] 0]
     if {$south_y != $y0} {
-        puts "Warning: the kernel SRAMs of lane $lane sit [expr {$south_y - $y0}] dbu above the south edge, on the M4 tracks"
+        puts "Note: the kernel SRAMs of lane $lane sit [expr {($south_y - $y0) / double($dbu)}] um above the south edge"
     }
     set start [expr {$lane_x1 - $lane_margin - $group_width}]
     if {$start < $end} {

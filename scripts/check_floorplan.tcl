@@ -47,11 +47,15 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# The core is sized at 58% from the synthesized netlist. Scan flops and repair
-# add to that, up to a ceiling of 70% for routing.
+# The core is sized at UTILIZATION (58% for revision A, 64% for revision B)
+# from the synthesized netlist. Scan flops and repair add to that, up to
+# 12 points more for routing.
+set target $::env(UTILIZATION)
+set floor [expr {$target - 0.5}]
+set ceiling [expr {$target + 12}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization >= 57.5 && $utilization <= 70}] \
-    [format "%.1f%% of %.0f um2 (cells and taps %.0f, SRAMs %.0f; 57.5 to 70)" $utilization $core_area $cell_area $macro_area]
+verdict utilization [expr {$utilization >= $floor && $utilization <= $ceiling}] \
+    [format "%.1f%% of %.0f um2 (cells and taps %.0f, SRAMs %.0f; %.1f to %.1f)" $utilization $core_area $cell_area $macro_area $floor $ceiling]
 
 # Outline
 # Revision B raises the south edge, so its aspect is checked from the north

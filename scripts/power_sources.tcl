@@ -1,7 +1,8 @@
 # Supply feed points of the block for the sign-off IR check
 #
 # The chip runs its M8 straps east-west across the block's M7 straps, each net
-# every 21.6 um (twice the M7 pitch), VDD and VSS 10.8 um apart. A feed point
+# every 21.6 um (twice the M7 pitch), VDD and VSS 10.8 um apart, at fixed
+# chip coordinates for both revisions. A feed point
 # stands wherever a chip strap crosses an M7 strap of its own net. Prints the
 # [power] lines of the sign-off configuration, from the stage that STAGE
 # names (final by default).
@@ -13,7 +14,8 @@ read_db $build/$stage.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set bottom [expr {[[$block getDieArea] yMin] / double($dbu)}]
+set top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set pitch 21.6
 set first(VDD) 5.4
 set first(VSS) 16.2
@@ -30,7 +32,11 @@ foreach name {VDD VSS} {
     set columns [lsort -real -unique $columns]
     set lines {}
     set count 0
-    for {set y $first($name)} {$y < $height} {set y [expr {$y + $pitch}]} {
+    # Chip straps below a raised south edge feed nothing here.
+    for {set y $first($name)} {$y < $top} {set y [expr {$y + $pitch}]} {
+        if {$y < $bottom} {
+            continue
+        }
         set points [lmap x $columns { format {["M7", %s, %.1f]} $x $y }]
         lappend lines "    [join $points {, }]"
         incr count [llength $points]
