@@ -6,7 +6,9 @@ design work. The reviewers worked concrete cases through it and reported only
 faults that they could show. Each row gives the failing case, its severity,
 the fix now in the specification (or the reason for none), and the test or
 run that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
-from the second. Row 18 was found while the specification was written.
+from the second. Row 18 was found while the specification was written. Rows
+19 to 24 were found by reading revision A's repository and results, and
+rows 25 to 28 by the review of the revision B plan.
 
 The Status column says whether the covering test or run exists and passes at
 the commit that the README names. The bench runs are those of the sign-off
@@ -183,13 +185,12 @@ runs are recorded in runs/.
        would show.
      - medium
      - Revision B keeps revision A's coordinates, rows and tracks and raises
-       the south edge by whole rows. The suggested 43 rows (11.61 um) would
-       leave the moved kernel SRAMs' pins off the 0.048 um M4 tracks, so the
-       step is 8 rows (2.16 um), where rows and M4 tracks meet, and the
-       fewest steps that reach 64% are taken.
-     - The pin comparison script and the revision B floorplan (not built
-       yet).
-     - not built
+       the south edge by whole rows, the 42 rows (11.34 um) that give 64%.
+       The kernel SRAMs move up by whole 8-row steps (2.16 um), to
+       y = 12.96 um, where their M4 pins meet the kept tracks.
+     - The pin comparison script on both revisions' final DEFs, and
+       revision B's floorplan check and sign-off run.
+     - STATUS15
 
    * - 16
      - A lane that skips one kernel read after 16 cycles of waiting cannot
@@ -225,3 +226,105 @@ runs are recorded in runs/.
        iterations.
      - The reference model's U(k) sets and the cell counts in runs/.
      - recorded
+
+   * - 19
+     - The make targets and log of the equivalence check carried the
+       checker's own name outside the tools' folder.
+     - low
+     - The targets are ``check-equivalence`` and
+       ``check-equivalence-selftest`` and the log is equivalence.log. The
+       checker's name, commands and messages stay in the tools' folder.
+     - A search of the repository outside the tools' folder for the four
+       tools' names.
+     - STATUS19
+
+   * - 20
+     - The run table listed runs place-2a and place-2b twice.
+     - low
+     - Each run has one row.
+     - runs/README.rst
+     - fixed
+
+   * - 21
+     - The README gave 194.4 mW of the 227.4 mW as the SRAMs as the
+       specification counts them, but the specification counts 96 mW.
+     - low
+     - The sign-off power figure for the SRAMs is the sum of their Liberty
+       power on the workload (98.4 mW, typical view) and the specification's
+       96 mW, which the sign-off command adds for each macro. The IR check
+       used the same 194.4 mW. The README and the integration notes say so.
+     - The power and IR checks of the sign-off run.
+     - fixed
+
+   * - 22
+     - Five mutants survived the bench, and no stimulus was found that shows
+       them at a port.
+     - medium
+     - Each gets a test that shows it at a port, or the argument why none
+       can in the testbench's notes. The design is not changed.
+     - The mutants check of the sign-off run.
+     - STATUS22
+
+   * - 23
+     - The flow's eight-period bound on scan_en and test_mode rested on the
+       sign-off modes holding both constant, with no check of its own.
+     - medium
+     - The bound is derived where it is set: 8 x 677.9 ps = 5,423 ps is
+       tighter than the 6,000 ps that the 10 ns tester period leaves after
+       the 40% port budget. The scan shift simulation asserts the tester
+       protocol that it rests on.
+     - The scan shift check (``make check-scan``) with its assertion, seen
+       to fail on a planted protocol break.
+     - STATUS23
+
+   * - 24
+     - Synthesis gives 84,748 cells and the routed design 100,122, with no
+       breakdown of the added cells.
+     - low
+     - The route record breaks the added cells down by kind (hold buffers,
+       repeaters, clock buffers, taps and tie cells, resizes).
+     - ``make report-cells`` and the revision A route record in runs/.
+     - STATUS24
+
+   * - 25
+     - With revision A's coordinates kept, revision B's die runs from
+       (0, 11.34) to (583.20, 116.64). An abstract writer that takes SIZE
+       from the die's upper corner writes 583.2 BY 116.64, overlapping the
+       ceded strip, and neither the die-area goal nor the pin comparison
+       would notice.
+     - high
+     - Revision B's LEF and GDS describe its own 583.20 x 105.30 um outline
+       from its south-west corner, and the integration notes say where that
+       corner lies.
+     - The hand-off read-back check, which compares each LEF's size and pins
+       with its DEF.
+     - STATUS25
+
+   * - 26
+     - The chip's VDD crossing at y = 5.4 um falls in the ceded strip, so VDD
+       from 11.34 to 27.0 um is fed from above only, over 15.7 um, across
+       the lower part of all twelve kernel SRAMs. That is about 2.3 times
+       revision A's worst-span drop on M7.
+     - medium
+     - The static drop is run on revision B, and the grid is made denser in
+       that band if the margin is short.
+     - The IR check of revision B's sign-off run.
+     - STATUS26
+
+   * - 27
+     - The kept track grid puts an M4 track at exactly 11.340 um and an M6
+       track at 11.344 um, so wires on them stick 12 nm out of the die.
+     - low
+     - The first track of each layer is the first at least half a wire
+       width inside the edge.
+     - Revision B's routing and the DRC check of its sign-off run.
+     - STATUS27
+
+   * - 28
+     - The 1.0 um tap halo cuts rows 44 to 47 under the raised kernel SRAMs,
+       leaving 2 rows beneath them, not 6.
+     - low
+     - The specification says so in its derivation of revision B.
+     - Revision B's early check (taps) and the placement check of its
+       sign-off run.
+     - STATUS28

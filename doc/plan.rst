@@ -395,13 +395,24 @@ of the SRAM pins meet, and its width a multiple of 0.432 um, where the sites
 meet the M5 tracks. At two iterations the synthesized cells took 13,836 um2
 and the taps 332 um2, which with the SRAMs gave a core of 583.20 um by
 116.64 um (54 steps) at 57.99%. That outline is now fixed, and the netlist
-of the first sign-off run fills it to 57.85%. Revision B raises the south edge by the
-fewest 8-row steps that bring utilization to 64% or more: five steps
-(10.80 um) give 63.9% and six (12.96 um, 48 rows) give 65.2%, so revision B
-takes six. It keeps revision A's
-coordinates, rows and tracks, so that the north, west and east pins stay
-exactly in place and the kernel SRAMs, which move up with the south edge,
-keep their pins on track.
+of the first sign-off run fills it to 57.85% (cells 13,741 um2, taps 332 um2
+and SRAMs 25,281 um2, 39,354 um2 in all).
+
+Revision B. The south neighbour takes a strip along the south edge, sized to
+raise utilization to 64%. With revision A's figures the core may then hold at
+most 39,354 / 0.64 = 61,491 um2, so revision B cedes the 42 southernmost rows
+(11.34 um). Its core is 583.20 um by 105.30 um (61,411 um2) and runs from
+y = 11.34 um to 116.64 um in revision A's coordinates. The shorter rows need
+fewer taps (319 um2), which gives 64.06%. Rows, row orientation and tracks
+keep revision A's grid from y = 0, so that the north, west and east pins stay
+exactly in place and the south pins keep their order and layers on the new
+edge. The kept grid puts an M4 track at 11.340 um and an M6 track at
+11.344 um, right on the new edge, so the first track of each layer is the
+first one at least half a wire width inside it. The kernel SRAMs move up to
+the next 8-row step (y = 12.96 um), where their M4 pins meet the kept tracks.
+That leaves six rows under them, and the 1 um tap halo takes rows 44 to 47
+of these, so two rows (42 and 43) remain below the SRAMs. The strip widths
+follow from the shorter height, and the SRAM columns move with them.
 
 Macros. ASAP7 is a FinFET process, so a macro may be placed only R0, R180, MX
 or MY. The SRAM pins lie on M4 along one vertical edge, so they face east or
@@ -427,6 +438,12 @@ M7 vertical straps. The M7 straps are the block's power pins. The SRAMs get a
 macro grid of their own from M5. Static drop must stay within 3% per rail at
 the typical corner, counting 5 mW per 256x128 and 3 mW per 256x64 SRAM
 (96 mW in all) on top of the workload's power.
+
+In revision B the chip's VDD strap at y = 5.4 um lies in the ceded strip, so
+the VDD straps from the new edge up to y = 27.0 um are fed from above only,
+over 15.66 um. A strap fed at one end drops about L^2/2 against S^2/8 for a
+span S fed at both ends, so the drop there is about 2.1 times that of
+revision A's 21.6 um spans.
 
 Timing budget at SS
 ~~~~~~~~~~~~~~~~~~~

@@ -97,28 +97,6 @@ file named in the last column.
      - 85,654
      - 38,603
      - 2026-12-22-datapath-timing.rst
-   * - place-2a
-     - 2
-     - detailed placement, no repair
-     - -96.0
-     - -24,135
-     -
-     -
-     -
-     - 75,941
-     - 36,752
-     - 2026-12-22-datapath-timing.rst
-   * - place-2b
-     - 2
-     - detailed placement, no repair
-     - -93.9
-     - -6,745
-     - about -9
-     -
-     -
-     - 85,654
-     - 38,603
-     - 2026-12-22-datapath-timing.rst
    * - route-2a
      - 2
      - GDS, 47% utilization, whole sign-off
