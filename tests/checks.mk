@@ -18,6 +18,12 @@ SCAN_DATABASE ?= $(BUILD)/detail_place.odb
 SCAN_NETLIST ?= $(CHECKS)/scan/netlist.v
 SCAN_SELFTEST_CHAIN ?= 3
 
+# Pins of revision B against revision A, and the layout that the self-test
+# plants its faults in
+PINS_REFERENCE ?= build/xtc/final.def
+PINS_REVISION ?= build/xtc_revb/final.def
+PINS_SELFTEST_BASE ?= $(PINS_REFERENCE)
+
 # Last netlist of the flow against the RTL
 EQUIVALENCE_NETLIST ?= $(BUILD)/synth/xtc.v
 EQUIVALENCE_HINTS ?= $(wildcard $(BUILD)/synth/stages)
@@ -28,12 +34,14 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
   $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: checks check-four-state check-latency check-scan eqcheck
-.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest
+.PHONY: checks check-four-state check-latency check-scan eqcheck check-pins
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest \
+	check-pins-selftest
 
 checks: check-four-state check-latency check-scan eqcheck
 
-check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest
+check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest \
+	check-pins-selftest
 
 # Patched copy of the RTL: patch, folder
 define patched_rtl
@@ -122,6 +130,29 @@ check-scan-selftest: $(CHECKS)/cells/flavours.done
 	@{ $(call scan_check,$(CHECKS)/selftest/scan/netlist.v,$(CHECKS)/selftest/scan); } \
 	  > $(CHECKS)/selftest/scan/check.log 2>&1; \
 	  sh tests/expect_failure.sh check-scan 'chain $(SCAN_SELFTEST_CHAIN):' $$? $(CHECKS)/selftest/scan/check.log
+
+# Pin comparison
+# It reads the two final DEFs and is not part of checks, because revision B
+# is built apart from revision A.
+check-pins:
+	@python3 scripts/compare_pins.py $(PINS_REFERENCE) $(PINS_REVISION)
+
+# Pin comparison against a copy of the base with a case's edits: case, pattern
+define pins_fault
+python3 tests/edit_pins.py $(PINS_SELFTEST_BASE) tests/cases/$(1).txt $(CHECKS)/selftest/pins/$(1).def && \
+{ python3 scripts/compare_pins.py $(PINS_REFERENCE) $(CHECKS)/selftest/pins/$(1).def > $(CHECKS)/selftest/pins/$(1).log 2>&1; \
+  sh tests/expect_failure.sh check-pins '$(2)' $$? $(CHECKS)/selftest/pins/$(1).log; }
+endef
+
+# The base as it is must pass first, so that a check that fails on
+# everything is not taken for one that finds the faults.
+check-pins-selftest:
+	@mkdir -p $(CHECKS)/selftest/pins
+	@python3 scripts/compare_pins.py $(PINS_REFERENCE) $(PINS_SELFTEST_BASE) > $(CHECKS)/selftest/pins/base.log 2>&1 || \
+	  { cat $(CHECKS)/selftest/pins/base.log; echo "FAIL selftest check-pins: $(PINS_SELFTEST_BASE) does not pass as it is"; exit 1; }
+	@$(call pins_fault,pins_clk_moved,pin clk: north pin moved)
+	@$(call pins_fault,pins_south_swapped,pin scan_en: south pin [0-9]+ from the west)
+	@rm -f $(CHECKS)/selftest/pins/*.def
 
 # Equivalence check: RTL files, netlist, run folder
 # The reference and a copy of the netlist lose the scan outputs, and scan_en
