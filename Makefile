@@ -46,8 +46,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: ci signoff-revision check-pins all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
-	repair cts global_route detail_route final route gds signoff picture check clean FORCE
+.PHONY: ci signoff-revision all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
+	repair cts global_route detail_route final route gds signoff picture check report-cells clean FORCE
 all: gds
 
 # Checksum stamps
@@ -113,6 +113,17 @@ $(BUILD)/cts.odb: | $(BUILD)/reports/vt_share_repair.txt
 $(BUILD)/reports/clock_tree_%.txt: $(BUILD)/%.odb scripts/clock_tree.tcl $(SETTINGS)
 	@mkdir -p $(@D)
 	STAGE=$* $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/clock_tree_$*.log)
+
+# Routed instances by kind, against the synthesized netlist
+# Neither input is made from here, since that would run the flow.
+report-cells:
+	@for input in $(BUILD)/final.odb $(NETLIST); do \
+	    [ -f $$input ] || { echo "FAIL report-cells: no $$input"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)/reports && rm -f $(BUILD)/reports/cell_kinds.txt
+	@$(call run_layout,scripts/cell_kinds.tcl,$(BUILD)/cell_kinds.log) || \
+	    { cat $(BUILD)/reports/cell_kinds.txt 2>/dev/null || tail -5 $(BUILD)/cell_kinds.log; exit 1; }
+	@cat $(BUILD)/reports/cell_kinds.txt
 
 cts: $(BUILD)/reports/clock_tree_cts.txt
 route: cts final $(BUILD)/reports/vt_share_final.txt $(BUILD)/reports/clock_tree_final.txt

@@ -36,12 +36,12 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
 
 .PHONY: checks check-four-state check-latency check-scan eqcheck check-pins
 .PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest \
-	check-pins-selftest
+	check-pins-selftest report-cells-selftest
 
 checks: check-four-state check-latency check-scan eqcheck
 
 check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest \
-	check-pins-selftest
+	check-pins-selftest report-cells-selftest
 
 # Patched copy of the RTL: patch, folder
 define patched_rtl
@@ -153,6 +153,19 @@ check-pins-selftest:
 	@$(call pins_fault,pins_clk_moved,pin clk: north pin moved)
 	@$(call pins_fault,pins_south_swapped,pin scan_en: south pin [0-9]+ from the west)
 	@rm -f $(CHECKS)/selftest/pins/*.def
+
+# Cell breakdown of a copy of the routed database that holds a case's
+# instance of no kind
+CELLS_SELFTEST = $(CHECKS)/selftest/cells
+
+report-cells-selftest:
+	@rm -rf $(CELLS_SELFTEST) && mkdir -p $(CELLS_SELFTEST)/synth $(CELLS_SELFTEST)/reports
+	@ln -s $(abspath $(NETLIST)) $(CELLS_SELFTEST)/synth/xtc.v
+	@CHECK_DATABASE=$(BUILD)/final.odb CHECK_CASE=tests/cases/cells_spare_buffer.tcl CHECK_COPY=$(CELLS_SELFTEST)/final.odb \
+	  $(call run_layout,tests/plant_case.tcl,$(CELLS_SELFTEST)/plant.log)
+	@BUILD=$(CELLS_SELFTEST) $(call run_layout,scripts/cell_kinds.tcl,$(CELLS_SELFTEST)/cell_kinds.log); \
+	  sh tests/expect_failure.sh report-cells 'instances fit no kind' $$? $(CELLS_SELFTEST)/reports/cell_kinds.txt
+	@rm -f $(CELLS_SELFTEST)/final.odb
 
 # Equivalence check: RTL files, netlist, run folder
 # The reference and a copy of the netlist lose the scan outputs, and scan_en
