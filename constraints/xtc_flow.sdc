@@ -10,16 +10,20 @@ source [file join [file dirname [info script]] xtc_common.sdc]
 
 # Test ports into the APB domain
 # scan_en and test_mode are timed on clk but also reach the APB flops, clock
-# gates and reset bypass. Both are static while apb_clk runs at speed, so we
-# give those paths the eight core periods of scan_en below. One period is too
-# tight once the tree is built, because the port delay then counts from the
-# mean clk arrival (about 310 ps) and this bound ignores clock latency.
+# gates and reset bypass. The tester changes them only with both clocks at
+# its 10 ns period, at least one period before the next capture edge, so the
+# shift mode's 40% port budget leaves 6,000 ps for these paths. We bound them
+# by eight core periods, 8 x 677.9 ps = 5,423 ps, which is tighter. The bound
+# ignores clock latency, because once the tree is built the port delay counts
+# from the mean clk arrival (about 310 ps), and one core period would then be
+# too tight. The scan shift simulation asserts the tester's protocol.
 set_max_delay [expr {8 * $core_period}] -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
 
-# Scan enable
-# scan_en moves only between shift and capture, with the clocks at the
-# tester's 10 ns, and every sign-off mode holds it constant. We give its tree
-# eight core periods so that repair builds it for slew and load alone.
+# Scan enable into the core
+# The same protocol gives scan_en's paths 6,000 ps, and we again take eight
+# core periods, 8 x 677.9 ps = 5,423 ps, with hold at the launch edge. Every
+# sign-off mode holds scan_en constant, so repair builds its tree for slew
+# and load alone.
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 set_multicycle_path -hold 7 -from [get_ports scan_en]

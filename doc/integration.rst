@@ -75,3 +75,10 @@ flip-flops have only a QN output. The polarity of each chain is printed by
 the scan shift check. In shift mode ``test_mode`` and ``scan_en`` are 1 and
 both clocks run at 100 MHz from the tester. ``test_mode`` also bypasses both
 reset synchronizers.
+
+``scan_en`` and ``test_mode`` may change only while both clocks run at the
+tester's 10 ns period, and at least one period before the next rising edge
+that captures them. The block's constraints give the paths from these ports
+5,423 ps (eight core periods), against the 6,000 ps that the period leaves
+after the 40% port budget of the shift mode. The scan shift check asserts
+this protocol.

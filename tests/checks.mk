@@ -14,6 +14,8 @@ LATENCY_ITERATIONS ?= 2 3 4 5
 LATENCY_COLUMNS ?= 480
 
 # Shift check on the placed netlist, or on SCAN_NETLIST when given
+# The self-test breaks one chain, and apart from that moves scan_en's rise
+# too close to its capture edge.
 SCAN_DATABASE ?= $(BUILD)/detail_place.odb
 SCAN_NETLIST ?= $(CHECKS)/scan/netlist.v
 SCAN_SELFTEST_CHAIN ?= 3
@@ -110,11 +112,11 @@ if [ "$(SCAN_NETLIST)" = "$(CHECKS)/scan/netlist.v" ]; then \
 elif [ ! -f $(SCAN_NETLIST) ]; then echo "FAIL check-scan: no netlist $(SCAN_NETLIST)"; exit 1; fi
 endef
 
-# Shift simulation: netlist, run folder
+# Shift simulation: netlist, run folder and bench parameters (NAME=VALUE)
 define scan_check
 mkdir -p $(2) && { \
   python3 tests/scan_chains.py $(1) $(2)/chains.svh > $(2)/chains.log; \
-  $(call run_simulation,scan_tb,$(2)/simulation.log,$(1) tests/scan_tb.sv,$(NETLIST_CELL_MODELS) $(MACRO_MODELS),,$(2)); \
+  $(call run_simulation,scan_tb,$(2)/simulation.log,$(1) tests/scan_tb.sv,$(NETLIST_CELL_MODELS) $(MACRO_MODELS),$(3),$(2)); \
   sh tests/verdict.sh check-scan $$? $(2)/chains.log $(2)/simulation.log; }
 endef
 
@@ -130,6 +132,9 @@ check-scan-selftest: $(CHECKS)/cells/flavours.done
 	@{ $(call scan_check,$(CHECKS)/selftest/scan/netlist.v,$(CHECKS)/selftest/scan); } \
 	  > $(CHECKS)/selftest/scan/check.log 2>&1; \
 	  sh tests/expect_failure.sh check-scan 'chain $(SCAN_SELFTEST_CHAIN):' $$? $(CHECKS)/selftest/scan/check.log
+	@{ $(call scan_check,$(SCAN_NETLIST),$(CHECKS)/selftest/scan_protocol,$(shell sed '/^#/d' tests/cases/scan_enable_late.txt)); } \
+	  > $(CHECKS)/selftest/scan_protocol.log 2>&1; \
+	  sh tests/expect_failure.sh check-scan 'scan protocol: scan_en changed' $$? $(CHECKS)/selftest/scan_protocol.log
 
 # Pin comparison
 # It reads the two final DEFs and is not part of checks, because revision B
