@@ -36,14 +36,14 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
   $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: checks check-four-state check-latency check-scan eqcheck check-pins
-.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest \
-	check-pins-selftest report-cells-selftest
+.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest \
+	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
-checks: check-four-state check-latency check-scan eqcheck
+checks: check-four-state check-latency check-scan check-equivalence
 
-check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest eqcheck-selftest \
-	check-pins-selftest report-cells-selftest
+check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest \
+	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
 # Patched copy of the RTL: patch, folder
 define patched_rtl
@@ -182,8 +182,8 @@ $(call run_reference,$$folder/in/reference.v,$$folder/findings.txt,$$folder/refe
 python3 tests/drop_ports.py $(2) $$folder/in/netlist.v --top xtc --port scan_out && \
 $(if $(EQUIVALENCE_HINTS),{ cp -al $(EQUIVALENCE_HINTS) $$folder/in/stages 2>/dev/null || cp -a $(EQUIVALENCE_HINTS) $$folder/in/stages; } && ,) \
 $(call write_equivalence_job,$$folder/job.yaml,xtc,$(EQUIVALENCE_LIBERTY),clk apb_clk,scan_en,$(EQUIVALENCE_BUDGET),$(if $(EQUIVALENCE_HINTS),in/stages)) && \
-{ $(call run_equivalence,$$folder,job.yaml,$$folder/eqcheck.log); status=$$?; } || status=5; \
-$(call equivalence_verdict,$$status,$(2),$$folder/eqcheck.log)
+{ $(call run_equivalence,$$folder,job.yaml,$$folder/equivalence.log); status=$$?; } || status=5; \
+$(call equivalence_verdict,$$status,$(2),$$folder/equivalence.log)
 endef
 
 # Netlist of another ITERATIONS, or older than the RTL
@@ -191,17 +191,17 @@ endef
 define netlist_stamp
 if [ -f $(BUILD)/synth.sum ]; then \
   grep -qx 'ITERATIONS=$(ITERATIONS)' $(BUILD)/synth.sum || \
-    { echo "FAIL eqcheck: the netlist in $(BUILD) was synthesized at $$(grep -o 'ITERATIONS=[0-9]*' $(BUILD)/synth.sum), not ITERATIONS=$(ITERATIONS)"; exit 1; }; \
+    { echo "FAIL check-equivalence: the netlist in $(BUILD) was synthesized at $$(grep -o 'ITERATIONS=[0-9]*' $(BUILD)/synth.sum), not ITERATIONS=$(ITERATIONS)"; exit 1; }; \
   grep ' rtl/' $(BUILD)/synth.sum | md5sum --quiet -c 2>/dev/null | sed -n 's/: FAILED$$/ changed since the synthesis in $(subst /,\/,$(BUILD))/p' | sed 's/^/note: /'; \
 fi
 endef
 
-eqcheck:
+check-equivalence:
 	@$(netlist_stamp)
 	@$(call equivalence_check,$(CHECK_RTL),$(EQUIVALENCE_NETLIST),$(CHECKS)/equivalence)
 
-eqcheck-selftest:
+check-equivalence-selftest:
 	@$(call patched_rtl,tests/cases/equivalence_block_id.patch,$(CHECKS)/selftest/equivalence)
 	@{ $(call equivalence_check,$(CHECKS)/selftest/equivalence/rtl/*.sv,$(EQUIVALENCE_NETLIST),$(CHECKS)/selftest/equivalence); } \
 	  > $(CHECKS)/selftest/equivalence/check.log 2>&1; \
-	  sh tests/expect_failure.sh eqcheck 'not equivalent' $$? $(CHECKS)/selftest/equivalence/check.log
+	  sh tests/expect_failure.sh check-equivalence 'not equivalent' $$? $(CHECKS)/selftest/equivalence/check.log
