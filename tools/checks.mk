@@ -57,9 +57,9 @@ endef
 # Only 0 passes. A real difference can also end as 2, no answer.
 define equivalence_verdict
 case $(1) in \
-  0) echo "PASS eqcheck: $(2) is equivalent to the RTL";; \
-  1) echo "FAIL eqcheck: $(2) is not equivalent to the RTL (see $(3))";; \
-  2) echo "FAIL eqcheck: no answer within the budget for $(2) (see $(3))";; \
-  *) echo "FAIL eqcheck: the check could not run, status $(1) (see $(3))";; \
+  0) echo "PASS check-equivalence: $(2) is equivalent to the RTL";; \
+  1) echo "FAIL check-equivalence: $(2) is not equivalent to the RTL (see $(3))";; \
+  2) echo "FAIL check-equivalence: no answer within the budget for $(2) (see $(3))";; \
+  *) echo "FAIL check-equivalence: the check could not run, status $(1) (see $(3))";; \
 esac; [ $(1) -eq 0 ]
 endef
