@@ -220,3 +220,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Hand-off views
+include flow/handoff.mk
