@@ -1,4 +1,4 @@
-# Hand-off views of the routed block in $(BUILD)/handoff
+# Hand-off views of the routed block in $(BUILD)/handoff, and their read-back checks
 #
 # The views are written from the final layout of $(BUILD) and never start the
 # flow, since that would rebuild a signed-off layout. A missing or changed
@@ -6,6 +6,8 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LIMITS ?= signoff/xtc.limits.toml
+HANDOFF_SIGNOFF ?= signoff/xtc.toml
 HANDOFF_INPUTS := $(addprefix $(BUILD)/,final.odb final.def final.v xtc.gds)
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
@@ -13,10 +15,25 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,xtc.v xtc.gds xtc.lef xtc_pins.csv xtc_pins.rst) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).lib $(HANDOFF)/xtc_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/xtc_$(mode).sdc)
+HANDOFF_RECORDS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_signoff.txt $(HANDOFF_WORK)/$(mode)_read.txt)
 
-.PHONY: handoff-views
+HANDOFF_CHECK = python3 scripts/check_handoff.py --limits $(HANDOFF_LIMITS) --signoff $(HANDOFF_SIGNOFF)
 
-handoff-views: $(HANDOFF_VIEWS)
+# Read-back checks of the views, with their output kept beside the records
+define handoff_check
+mkdir -p $(HANDOFF_WORK) && \
+{ $(HANDOFF_CHECK) --views $(HANDOFF) --def $(BUILD)/final.def --records $(HANDOFF_WORK) > $(HANDOFF_WORK)/check.log 2>&1; \
+  status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status; }
+endef
+
+.PHONY: handoff-views check-handoff check-handoff-selftest
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_RECORDS)
+	@$(handoff_check)
+
+check-handoff:
+	@$(handoff_check)
 
 # Routed inputs
 $(HANDOFF_WORK)/inputs.sum: FORCE
@@ -52,10 +69,43 @@ $(HANDOFF)/xtc_%.lib $(HANDOFF)/xtc_%.spef $(HANDOFF_WORK)/timing_%.txt: $(HANDO
 	HANDOFF_CORNER=$* HANDOFF_WORK=$(HANDOFF_WORK) $(call run_layout,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$*.log)
 
 # SDC of each mode, with the reference pins that the committed constraints
-# choose
+# choose, then read back in a session of its own
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).spef)
 $(HANDOFF_WORK)/%_signoff.txt: $(HANDOFF_SPEF) flow/handoff_modes.tcl $(CONSTRAINTS)
 	HANDOFF_SDC=constraints/xtc_$*.sdc HANDOFF_RECORD=$@ $(call run_layout,flow/handoff_modes.tcl,$(HANDOFF_WORK)/$*_signoff.log)
 $(HANDOFF)/xtc_%.sdc: $(HANDOFF_WORK)/%_signoff.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).txt) \
     scripts/handoff_sdc.py $(CONSTRAINTS)
 	python3 scripts/handoff_sdc.py $* $< $@ --clocks $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).txt)
+$(HANDOFF_WORK)/%_read.txt: $(HANDOFF)/xtc_%.sdc $(HANDOFF_SPEF) flow/handoff_modes.tcl
+	HANDOFF_SDC=$< HANDOFF_RECORD=$@ $(call run_layout,flow/handoff_modes.tcl,$(HANDOFF_WORK)/$*_read.log)
+
+# Self-test
+# Each case in tests/cases/handoff_*.sed edits a copy of one view, record or
+# constraint file, and the check must fail as the case expects. The copy of
+# the block with revision B's outline must pass with the corrected LEF and
+# fail with the tool's own.
+HANDOFF_OFFSET := $(HANDOFF_WORK)/offset
+
+$(HANDOFF_OFFSET)/final.def: $(HANDOFF_WORK)/inputs.sum tests/offset_die.tcl
+	@mkdir -p $(@D)
+	OFFSET_BUILD=$(HANDOFF_OFFSET) $(call run_layout,tests/offset_die.tcl,$(HANDOFF_OFFSET)/offset.log)
+$(HANDOFF_OFFSET)/xtc_raw.lef: $(HANDOFF_OFFSET)/final.def flow/handoff_lef.tcl
+	BUILD=$(HANDOFF_OFFSET) HANDOFF_WORK=$(HANDOFF_OFFSET) $(call run_layout,flow/handoff_lef.tcl,$(HANDOFF_OFFSET)/lef.log)
+
+check-handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_RECORDS) $(HANDOFF_OFFSET)/xtc_raw.lef
+	@passed=0; failed=0; \
+	for case in tests/cases/handoff_*.sed; do \
+	  if sh tests/handoff_selftest.sh $$case $(HANDOFF) $(HANDOFF_WORK) $(BUILD)/final.def $(HANDOFF_WORK)/selftest/$$(basename $$case .sed) \
+	      --limits $(HANDOFF_LIMITS) --signoff $(HANDOFF_SIGNOFF); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	rm -rf $(HANDOFF_OFFSET)/views $(HANDOFF_OFFSET)/raw && mkdir -p $(HANDOFF_OFFSET)/views $(HANDOFF_OFFSET)/raw && \
+	cp $(HANDOFF_OFFSET)/xtc_raw.lef $(HANDOFF_OFFSET)/raw/xtc.lef && \
+	python3 scripts/handoff_lef.py $(HANDOFF_OFFSET)/xtc_raw.lef $(HANDOFF_OFFSET)/final.def $(HANDOFF_OFFSET)/views/xtc.lef && \
+	python3 scripts/pin_table.py $(HANDOFF_OFFSET)/final.def $(HANDOFF_OFFSET)/views/xtc_pins.csv $(HANDOFF_OFFSET)/views/xtc_pins.rst > /dev/null; \
+	if $(HANDOFF_CHECK) --only lef,pins --views $(HANDOFF_OFFSET)/views --def $(HANDOFF_OFFSET)/final.def; then \
+	  echo "PASS selftest offset-die: the corrected LEF and the pin table of the raised die agree with its DEF"; passed=$$((passed + 1)); \
+	else echo "FAIL selftest offset-die: the corrected LEF or the pin table of the raised die disagrees with its DEF"; failed=$$((failed + 1)); fi; \
+	{ $(HANDOFF_CHECK) --only lef --views $(HANDOFF_OFFSET)/raw --def $(HANDOFF_OFFSET)/final.def; } > $(HANDOFF_OFFSET)/raw/check.log 2>&1; \
+	if sh tests/expect_failure.sh offset-die-raw 'SIZE' $$? $(HANDOFF_OFFSET)/raw/check.log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "check-handoff-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,5 @@
+# GDS cut short before its end record
+# file: views/xtc.gds
+# checks: views
+# expect: xtc.gds
+$d
