@@ -5,8 +5,12 @@
 #   make cts                  repair, clock tree and its report at every corner
 #   make route                global and detailed route, the final views
 #   make gds                  GDS of the final layout (also make all)
-#   make signoff              everything, then the whole sign-off run
 #   make picture check        layout picture and own floorplan check
+#   make signoff              both revisions to GDS, their whole sign-off runs,
+#                             own checks and the pin comparison
+#   make handoff              hand-off views of both revisions
+#
+# REVISION=B selects revision B for the stage targets (default A).
 #
 # A stage reruns only when the checksum of its inputs changes (scripts,
 # constraints, the database before it and its make variables).
@@ -46,7 +50,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: ci signoff-revision all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
+.PHONY: ci signoff-revision handoff all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route final route gds signoff picture check report-cells clean FORCE
 all: gds
 
@@ -223,3 +227,10 @@ FORCE:
 
 # Hand-off views
 include flow/handoff.mk
+
+# Hand-off views of both revisions, each in its build folder's handoff/
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=A handoff-views || status=1; \
+	$(MAKE) --no-print-directory REVISION=B handoff-views || status=1; \
+	exit $$status

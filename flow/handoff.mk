@@ -7,7 +7,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_LIMITS ?= signoff/xtc.limits.toml
-HANDOFF_SIGNOFF ?= signoff/xtc.toml
+HANDOFF_SIGNOFF ?= $(SIGNOFF_CONFIG)
 HANDOFF_INPUTS := $(addprefix $(BUILD)/,final.odb final.def final.v xtc.gds)
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift

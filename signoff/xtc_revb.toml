@@ -62,12 +62,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location in layout; the RTL only declares the ports and ties scan_out low"
 
-# Revision B is laid out again from revision A's synthesized netlist, so the
-# logic and the ports must be those of that netlist. Scan swap and stitching,
-# repair and the clock tree change it only in the ways that logic allows.
+# Revision B is laid out again from revision A's synthesized netlist, so its
+# ports must be those of that netlist. The logic item is not kept: both
+# revisions swap every register for a scan flip-flop and stitch the chains by
+# location in layout, and the clock tree turns the inverters on clock paths
+# into clock inverters, so 22,206 cells differ from the netlist (22,187 of
+# them registers). Their function with scan_en = 0 is proved against the same
+# netlist by the equiv check.
 [frozen]
 start = "build/xtc/synth/xtc.v"
-keep = ["ports", "logic"]
+keep = ["ports"]
 
 # Supply feed points
 # The chip's M8 straps cross the block's M7 straps every 21.6 um for each net,

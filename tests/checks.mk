@@ -27,8 +27,8 @@ PINS_REVISION ?= build/xtc_revb/final.def
 PINS_SELFTEST_BASE ?= $(PINS_REFERENCE)
 
 # Last netlist of the flow against the RTL
-EQUIVALENCE_NETLIST ?= $(BUILD)/synth/xtc.v
-EQUIVALENCE_HINTS ?= $(wildcard $(BUILD)/synth/stages)
+EQUIVALENCE_NETLIST ?= $(NETLIST)
+EQUIVALENCE_HINTS ?= $(wildcard $(SYNTH_BUILD)/synth/stages)
 EQUIVALENCE_BUDGET ?= 3600
 EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
@@ -189,10 +189,10 @@ endef
 # Netlist of another ITERATIONS, or older than the RTL
 # Both are told before the long run, and the first fails at once.
 define netlist_stamp
-if [ -f $(BUILD)/synth.sum ]; then \
-  grep -qx 'ITERATIONS=$(ITERATIONS)' $(BUILD)/synth.sum || \
-    { echo "FAIL check-equivalence: the netlist in $(BUILD) was synthesized at $$(grep -o 'ITERATIONS=[0-9]*' $(BUILD)/synth.sum), not ITERATIONS=$(ITERATIONS)"; exit 1; }; \
-  grep ' rtl/' $(BUILD)/synth.sum | md5sum --quiet -c 2>/dev/null | sed -n 's/: FAILED$$/ changed since the synthesis in $(subst /,\/,$(BUILD))/p' | sed 's/^/note: /'; \
+if [ -f $(SYNTH_BUILD)/synth.sum ]; then \
+  grep -qx 'ITERATIONS=$(ITERATIONS)' $(SYNTH_BUILD)/synth.sum || \
+    { echo "FAIL check-equivalence: the netlist in $(SYNTH_BUILD) was synthesized at $$(grep -o 'ITERATIONS=[0-9]*' $(SYNTH_BUILD)/synth.sum), not ITERATIONS=$(ITERATIONS)"; exit 1; }; \
+  grep ' rtl/' $(SYNTH_BUILD)/synth.sum | md5sum --quiet -c 2>/dev/null | sed -n 's/: FAILED$$/ changed since the synthesis in $(subst /,\/,$(SYNTH_BUILD))/p' | sed 's/^/note: /'; \
 fi
 endef
 
