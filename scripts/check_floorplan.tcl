@@ -254,6 +254,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Scan flops and ports reached from a net through buffers. A flop's QN can
+# feed both the next link and functional logic through buffers of its own,
+# so every branch is followed.
+proc chain_hops {net scan_out {depth 0}} {
+    set hops {}
+    if {[$scan_out getNet] ne "NULL" && [[$scan_out getNet] getName] eq [$net getName]} {
+        lappend hops port
+    }
+    if {$depth > 8} {
+        return $hops
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDFH* $master]} {
+            lappend hops $inst
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend hops {*}[chain_hops $output $scan_out [expr {$depth + 1}]]
+            }
+        }
+    }
+    return [lsort -unique $hops]
+}
+
 set chain_faults {}
 set chained 0
 set lengths {}
@@ -263,30 +290,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set domains {}
     set length 0
     set last ""
-    while {$net ne "NULL"} {
-        if {[$scan_out getNet] ne "NULL" && [[$scan_out getNet] getName] eq [$net getName]} {
+    set ended 0
+    while {$net ne "NULL" && $length <= $flop_count} {
+        set hops [chain_hops $net $scan_out]
+        if {[llength $hops] != 1} {
             break
         }
-        # Buffers that repair put on the chain are passed through.
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-                set next [$inst findITerm QN]
-                incr length
-                set last [$inst getName]
-                dict set domains [clock_port [[$inst findITerm CLK] getNet]] 1
-                break
-            } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                set next [$inst findITerm Y]
-            }
+        if {$hops eq "port"} {
+            set ended 1
+            break
         }
-        if {$next eq "" || $length > $flop_count} {
-            set net "NULL"
-        } else {
-            set net [$next getNet]
-        }
+        set inst [lindex $hops 0]
+        incr length
+        set last [$inst getName]
+        dict set domains [clock_port [[$inst findITerm CLK] getNet]] 1
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {!$ended} {
+        set net "NULL"
     }
     if {$net eq "NULL"} {
         lappend chain_faults "chain $chain does not reach scan_out\[$chain\] (after $length flops)"

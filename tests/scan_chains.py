@@ -69,7 +69,9 @@ class Netlist:
         net = f"scan_in[{chain}]"
         while True:
             reached = self.hops(net)
-            hops = [hop for hop in reached if hop[0] == "flop" or hop[1] == f"scan_out[{chain}]"]
+            # Before routing the last flop can drive the port net both by its
+            # name and through an assign, which is one way, not two.
+            hops = list(dict.fromkeys(hop for hop in reached if hop[0] == "flop" or hop[1] == f"scan_out[{chain}]"))
             others = [hop for hop in reached if hop[0] == "port" and hop[1] != f"scan_out[{chain}]"]
             if others:
                 raise ValueError(f"chain {chain} reaches {others[0][1]} after {len(flops)} flops")
