@@ -2,79 +2,145 @@ Savusavu-XTC integration notes
 ==============================
 
 These notes are for the chip team that places ``xtc`` between the
-eye-tracking processor (north) and the frame-buffer controller (south).
-Figures come from the routed revision A and its sign-off run (run route-2b
-in runs/). Ports and registers are in *Savusavu-XTC interface*.
+eye-tracking processor (north) and the frame-buffer controller (south). The
+block comes in two revisions from one netlist. Revision A fits the current
+chip floorplan. Revision B fits the next one, in which the frame-buffer
+controller takes a strip along this block's south edge. Ports and registers
+are described in *Savusavu-XTC interface*. Figures come from the sign-off runs
+that the README names.
 
-Outline and pins
-----------------
+Outline
+-------
 
-Revision A's die is 583.20 um by 116.64 um, with the core equal to the die.
-Signal pins on the north and south edges are on M5, those on the west and east
-edges on M4, all on their layers' tracks.
+Both revisions use one coordinate system, revision A's, in which revision A's
+die runs from (0, 0) to (583.20, 116.64) um. Revision B keeps rows, tracks,
+power straps and every north, west and east pin exactly where revision A has
+them, and cedes the 42 southernmost rows.
 
-=======================================  ======  ==============================================
-Ports                                    Edge    Position
-=======================================  ======  ==============================================
-``pix_in_*``, ``pix_in_ready``           west    between 35 um and 80 um above the core bottom
-``pix_out_*``, ``pix_out_ready``         east    between 35 um and 80 um above the core bottom
-``clk``                                  north   middle
-``eye_word``, ``eye_valid``              north   west end
-``apb_*``, ``rst_n``, ``apb_rst_n``      south   west end
-``test_mode``, ``scan_en``, scan ports   south   in a fixed order along the edge
-=======================================  ======  ==============================================
+=========================  ==========================  ==========================
+Item                       Revision A                  Revision B
+=========================  ==========================  ==========================
+die and core (block)       (0, 0) to (583.20, 116.64)  (0, 11.34) to
+                                                       (583.20, 116.64)
+size                       583.20 x 116.64 um          583.20 x 105.30 um
+area                       68,024 um2                  61,411 um2
+utilization at floorplan   57.85%                      64.06%
+LEF origin                 die's south-west corner,    die's south-west corner,
+                           block point (0, 0)          block point (0, 11.34)
+=========================  ==========================  ==========================
 
-Revision B will keep revision A's coordinates. Its south edge rises by six
-steps of 8 rows (12.96 um), so the north, west and east pins keep their exact
-positions and layers, and the south pins keep their order on the new edge.
+Each LEF and GDS describes its own outline from its own south-west corner.
+To keep the north, west and east pins in place, revision B's origin goes
+11.34 um north of where revision A's origin was, at the same x. The ceded
+strip is then the 583.20 x 11.34 um band between revision A's old south edge
+and revision B's south edge.
+
+Pins
+----
+
+Signal pins on the north and south edges are on M5, those on the west and
+east edges on M4, all on their layers' tracks. The tables below are written
+from each revision's final DEF by ``scripts/pin_table.py``, with positions of
+pin centres from that revision's own south-west corner. In revision B the
+west and east pins therefore read 11.34 um lower, at the same chip position,
+and the south pins keep their x, order and layer on the new edge.
+
+Revision A:
+
+.. include:: pins_xtc.rst
+
+Revision B:
+
+.. include:: pins_xtc_revb.rst
+
+The pin comparison (``make check-pins``) checks this rule on the two final
+DEFs: every north, west and east pin has the same name, layer, shape and
+position, and every south pin keeps its layer and order on the new edge.
+
+Interfaces and budgets
+----------------------
+
+Each budget is the share of the period that the block leaves to the chip
+outside it, at the SS corner, with 20 ps of setup uncertainty and 5% of
+on-chip variation inside the block. Input budgets are the latest arrival at
+the pin, and output budgets the time that the chip needs after the pin, both
+counted from the mean arrival of the clock at the block's registers.
+
+=========================================  ==========  ========  ===========
+Ports                                      Clock       Edge      Budget
+=========================================  ==========  ========  ===========
+``pix_in_*`` and ``pix_in_ready``          ``clk``     west      270 ps
+``eye_word``, ``eye_valid``                ``clk``     north     305 ps
+``pix_out_*`` and ``pix_out_ready``        ``clk``     east      340 ps
+``apb_*``                                  ``apb_clk`` south     4.0 ns
+scan ports in functional mode              ``clk``     south     40%
+every port in shift mode (10 ns)           tester      any       40%
+=========================================  ==========  ========  ===========
+
+The chip must time the block's ports from the same reference. With the
+Liberty views this means that the clock at the block's pin is the chip's
+clock, and the models' arcs already hold the block's own insertion delay.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and has a built tree.
+``apb_clk`` enters at the west end of the south edge and drives only the 88
+registers of the APB side near the south-west corner. The two clocks are
+asynchronous, and every crossing inside the block is bounded to one core
+period, so the chip needs no constraint between them.
+
+==================================  ===========  ===========
+Mean insertion delay at SS          Revision A   Revision B
+==================================  ===========  ===========
+``clk``                             274 ps       258 ps
+``apb_clk``                         77 ps        68 ps
+==================================  ===========  ===========
+
+Resets
+------
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles and 4 ``apb_clk``
+cycles, and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles and 16 ``clk``
+cycles. Both are synchronized inside the block.
 
 Power
 -----
 
 The block's supply pins are its M7 straps, 0.544 um wide, with one strap of
-each net (VDD and VSS) every 10.8 um. The grid stops at M7, so the chip joins it from M8.
-The IR-drop figure below assumes that the chip's M8 straps cross the block
-every 21.6 um for each net, with VDD and VSS 10.8 um apart. Each crossing
-with an M7 strap of the same net is then a feed point. A coarser M8 pitch
-raises the block's share of the drop. The chip's own share must be added,
-because the drops of the levels add.
+each net (VDD and VSS) every 10.8 um at the same x in both revisions. The
+grid stops at M7, so the chip joins it from M8. The IR-drop figures assume
+that the chip's M8 straps cross the block every 21.6 um for each net, VDD at
+y = 5.4 um and VSS at y = 16.2 um and every 21.6 um above, in block
+coordinates. Each crossing with an M7 strap of the same net is a feed point.
+In revision B the VDD crossing at y = 5.4 um lies in the ceded strip, so its
+lowest VDD band is fed from above only. A coarser M8 pitch raises the block's
+share of the drop, and the chip's own share must be added to it.
 
-=======================  ===============================================
-Figure                   Value (sign-off, typical corner)
-=======================  ===============================================
-power on the workload    227.4 mW, of which 194.4 mW in the 24 SRAMs
-static drop, VDD         1.11% (7.8 mV)
-static drop, VSS         1.29% (9.1 mV)
-=======================  ===============================================
+========================  ===================  ===================
+Figure (typical corner)   Revision A           Revision B
+========================  ===================  ===================
+power on the workload     227.4 mW             227.6 mW
+static drop, worst rail   1.29% (9.1 mV)       1.42% (9.9 mV)
+========================  ===================  ===================
 
-The SRAM power is the specification's 5 mW per 256x128 and 3 mW per 256x64
-macro, and their timing view is typical only, so these figures are
-estimates.
-
-Clocks and timing
------------------
-
-``clk`` has a built tree. At SS its mean insertion delay is 274 ps, and the
-port budgets of the specification count from that mean arrival. Chip-level
-timing must use the same reference. ``apb_clk`` drives only 88 registers
-near the south-west corner, with a mean insertion delay of 77 ps at SS.
-The two clocks are asynchronous. Every crossing inside the block is bounded
-to one core period and needs nothing at the chip level.
-
-Resets must be held low for at least 16 ``clk`` cycles and 4 ``apb_clk``
-cycles (``rst_n``), or 4 ``apb_clk`` cycles and 16 ``clk`` cycles
-(``apb_rst_n``). Both are synchronized inside the block.
+Of the power, 194.4 mW is the SRAMs'. That is their Liberty power on the
+workload (98.4 mW, typical view) plus the 96 mW that the specification
+counts for them (5 mW per 256x128 and 3 mW per 256x64 macro), which the
+sign-off command adds to each macro. The IR check used the same sum. Both
+rest on the SRAMs' typical-only views and are estimates.
 
 Test
 ----
 
 Scan is full, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 are on ``clk`` (1,473 or 1,474 flip-flops each) and chain 15 on
-``apb_clk`` (88 flip-flops). Some chains invert because the ASAP7 scan
-flip-flops have only a QN output. The polarity of each chain is printed by
-the scan shift check. In shift mode ``test_mode`` and ``scan_en`` are 1 and
-both clocks run at 100 MHz from the tester. ``test_mode`` also bypasses both
-reset synchronizers.
+to 14 are on ``clk`` and chain 15 on ``apb_clk`` (the 88 APB flip-flops).
+Some chains invert because the ASAP7 scan flip-flops have only a QN output,
+and the scan shift check prints the length and polarity of each. The chains
+are stitched by location, so revision B's chains differ from revision A's.
+In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+100 MHz from the tester. ``test_mode`` also bypasses both reset
+synchronizers.
 
 ``scan_en`` and ``test_mode`` may change only while both clocks run at the
 tester's 10 ns period, and at least one period before the next rising edge
@@ -82,3 +148,54 @@ that captures them. The block's constraints give the paths from these ports
 5,423 ps (eight core periods), against the 6,000 ps that the period leaves
 after the 40% port budget of the shift mode. The scan shift check asserts
 this protocol.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions into
+``build/xtc/handoff`` and ``build/xtc_revb/handoff``, and reads each back.
+
+==================  ======================================================
+View                Contents
+==================  ======================================================
+``xtc.gds``         layout, merged with the cells' layouts
+``xtc.v``           final netlist
+``xtc.lef``         outline, signal pins, M7 supply pins, obstructions on
+                    M1 to M7 over the whole block
+``xtc_ss.lib``      SS (0.63 V, 100 C), for setup, functional mode
+``xtc_ff.lib``      FF, for hold, functional mode
+``xtc_ss.spef``,    parasitics of the routed design. ASAP7 has one set of
+``xtc_ff.spef``     extraction rules, so both hold the same values.
+``xtc_func.sdc``,   the sign-off constraints of each mode in one file, with
+``xtc_shift.sdc``   the clocks, budgets, exceptions and their reasons
+``xtc_pins.csv``    the pin table
+==================  ======================================================
+
+Each Liberty view is written in a session of its own, from the functional
+constraints without driving cells, so that the fast view holds only fast
+delays. The read-back check compares the LEF's size and pins with the DEF,
+the Liberty's pins with the netlist's ports, the SPEF's nets with the
+netlist, and each interface's setup or output delay at SS with its budget.
+
+What integration must honour
+----------------------------
+
+- The feed points assume the M8 crossings given under Power. Other crossings
+  need a new IR run of the block.
+- The LEF obstructs M1 to M7 over the whole block, so chip routing may cross
+  it on M8 and above only.
+- The port budgets assume the clock reference above. The block's own
+  insertion delay is in the Liberty views.
+- The Liberty views hold clock-to-output delays without on-chip variation
+  (about 442 ps where the block's own timing, with its 5% late derate, reads
+  464 ps at SS). The chip must derate the block's arcs as it derates a
+  cell's, or its outputs read about 22 ps early.
+- The SS Liberty gives ``clk`` a minimum period of 686.2 ps from one path in
+  lane 0, above the 677.9 ps period. The layout tool's timer, which wrote the
+  view, reads that path at -8.3 ps, and the sign-off timer reads the same
+  netlist and parasitics at a positive slack. A chip timer that checks the
+  models' minimum period will flag it, and the sign-off figure stands.
+- Neither Liberty view covers the shift mode, so ``scan_en`` and
+  ``test_mode`` have no arcs. The shift mode's SDC gives their budgets.
+- Figures that involve the SRAMs rest on their typical-only timing and power
+  views and are estimates.

@@ -112,3 +112,34 @@ threads, out folder build/signoff/xtc_full):
 
 Not checked by that run or the own checks: revision B, the pin comparison,
 and hand-off views other than the GDS, DEF and netlist.
+
+Added cells
+-----------
+
+Synthesis gives 84,748 cells and the routed design 100,122. ``make
+report-cells`` sorts every routed instance by kind against the synthesized
+netlist, by instance name and master (route-2b's database, read again on
+2026-12-23):
+
+=========================================  ========  ===========
+Kind                                       Cells     Area (um2)
+=========================================  ========  ===========
+netlist cells kept as synthesized          36,267    4,246.8
+netlist cells resized or given another Vt  24,573    3,030.0
+registers swapped for scan flip-flops      22,187    8,185.2
+hold buffers                               6,806     529.3
+repeaters from timing repair               6,264     462.6
+slew and load buffers                      182       18.9
+port buffers                               200       14.9
+gates remapped by timing repair            1,121     140.3
+clock tree buffers (24 for the SRAMs)      1,647     231.0
+tie cells                                  875       38.3
+standard cells                             100,122   16,897.2
+netlist cells removed by repair            1,721     160.9
+=========================================  ========  ===========
+
+Taps and end caps (11,378, 331.8 um2) and fill and decap cells are not
+counted as standard cells here. The kept, resized, swapped and removed cells
+add up to the 84,748 of the netlist. Hold buffers are the largest addition
+in number, and the scan flip-flops the largest in area, so the fast corner's
+clock skew and the scan cells are the first places to look for area.
