@@ -24,17 +24,20 @@ PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # empty, and is the floorplan check's target. Revision B keeps revision A's
 # coordinates and cedes the 42 southernmost rows (11.34 um) to the south
 # neighbour, for 64%. It is laid out from revision A's netlist.
+# The revision's values replace those that a parent make exported, and give
+# way only to the command line.
 REVISION ?= A
 SYNTH_BUILD := build/xtc
+revision_value = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
 ifeq ($(REVISION),A)
-UTILIZATION ?= 58
-CORE_OUTLINE ?= 0 0 583.2 116.64
-BUILD ?= build/xtc
+UTILIZATION := $(call revision_value,UTILIZATION,58)
+CORE_OUTLINE := $(call revision_value,CORE_OUTLINE,0 0 583.2 116.64)
+BUILD := $(call revision_value,BUILD,build/xtc)
 SIGNOFF_CONFIG := signoff/xtc.toml
 else ifeq ($(REVISION),B)
-UTILIZATION ?= 64
-CORE_OUTLINE ?= 0 11.34 583.2 116.64
-BUILD ?= build/xtc_revb
+UTILIZATION := $(call revision_value,UTILIZATION,64)
+CORE_OUTLINE := $(call revision_value,CORE_OUTLINE,0 11.34 583.2 116.64)
+BUILD := $(call revision_value,BUILD,build/xtc_revb)
 SIGNOFF_CONFIG := signoff/xtc_revb.toml
 else
 $(error REVISION is A or B, not $(REVISION))
@@ -50,7 +53,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: ci signoff-revision handoff all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
+.PHONY: ci signoff-revision handoff pin-tables all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route final route gds signoff picture check report-cells clean FORCE
 all: gds
 
@@ -227,6 +230,11 @@ FORCE:
 
 # Hand-off views
 include flow/handoff.mk
+
+# Pin tables of the integration notes, generated with the hand-off views
+pin-tables: handoff
+	cp build/xtc/handoff/xtc_pins.rst doc/pins_xtc.rst
+	cp build/xtc_revb/handoff/xtc_pins.rst doc/pins_xtc_revb.rst
 
 # Hand-off views of both revisions, each in its build folder's handoff/
 handoff:

@@ -40,7 +40,8 @@ Pins
 
 Signal pins on the north and south edges are on M5, those on the west and
 east edges on M4, all on their layers' tracks. The tables below are written
-from each revision's final DEF by ``scripts/pin_table.py``, with positions of
+from each revision's final DEF by ``scripts/pin_table.py`` (``make
+pin-tables``), with positions of
 pin centres from that revision's own south-west corner. In revision B the
 west and east pins therefore read 11.34 um lower, at the same chip position,
 and the south pins keep their x, order and layer on the new edge.
@@ -190,8 +191,8 @@ What integration must honour
   (about 442 ps where the block's own timing, with its 5% late derate, reads
   464 ps at SS). The chip must derate the block's arcs as it derates a
   cell's, or its outputs read about 22 ps early.
-- The SS Liberty gives ``clk`` a minimum period of 686.2 ps from one path in
-  lane 0, above the 677.9 ps period. The layout tool's timer, which wrote the
+- Revision A's SS Liberty gives ``clk`` a minimum period of 686.2 ps from
+  one path in lane 0, above the 677.9 ps period. The layout tool's timer, which wrote the
   view, reads that path at -8.3 ps, and the sign-off timer reads the same
   netlist and parasitics at a positive slack. A chip timer that checks the
   models' minimum period will flag it, and the sign-off figure stands.
