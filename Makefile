@@ -162,9 +162,9 @@ signoff:
 	exit $$status
 
 # Picture of the routed design
-doc/xtc_placed.png: $(BUILD)/final.odb scripts/picture.py
+doc/$(notdir $(BUILD))_placed.png: $(BUILD)/final.odb scripts/picture.py
 	$(call run_klayout,scripts/picture.py,platform=$(PLATFORM) def=$(BUILD)/final.def png=$@,$(BUILD)/picture.log)
-picture: doc/xtc_placed.png
+picture: doc/$(notdir $(BUILD))_placed.png
 
 # Own floorplan and scan check, on the placed database
 check: $(BUILD)/detail_place.odb scripts/check_floorplan.tcl

@@ -131,7 +131,7 @@ runs are recorded in runs/.
      - Superseded by row 15: revision B keeps revision A's coordinates and
        tracks and moves only the south edge, by whole rows.
      - The pin comparison script between the two revisions.
-     - not built
+     - passes
 
    * - 11
      - 132 multipliers a lane at 190 to 380 cells each give 110,000 to
@@ -190,7 +190,7 @@ runs are recorded in runs/.
        y = 12.96 um, where their M4 pins meet the kept tracks.
      - The pin comparison script on both revisions' final DEFs, and
        revision B's floorplan check and sign-off run.
-     - STATUS15
+     - passes
 
    * - 16
      - A lane that skips one kernel read after 16 cycles of waiting cannot
@@ -236,7 +236,7 @@ runs are recorded in runs/.
        checker's name, commands and messages stay in the tools' folder.
      - A search of the repository outside the tools' folder for the four
        tools' names.
-     - STATUS19
+     - fixed
 
    * - 20
      - The run table listed runs place-2a and place-2b twice.
@@ -263,7 +263,7 @@ runs are recorded in runs/.
      - Each gets a test that shows it at a port, or the argument why none
        can in the testbench's notes. The design is not changed.
      - The mutants check of the sign-off run.
-     - STATUS22
+     - 1 caught (run ``reset_commit``), 4 argued in the testbench notes
 
    * - 23
      - The flow's eight-period bound on scan_en and test_mode rested on the
@@ -275,7 +275,7 @@ runs are recorded in runs/.
        protocol that it rests on.
      - The scan shift check (``make check-scan``) with its assertion, seen
        to fail on a planted protocol break.
-     - STATUS23
+     - passes
 
    * - 24
      - Synthesis gives 84,748 cells and the routed design 100,122, with no
@@ -284,7 +284,7 @@ runs are recorded in runs/.
      - The route record breaks the added cells down by kind (hold buffers,
        repeaters, clock buffers, taps and tie cells, resizes).
      - ``make report-cells`` and the revision A route record in runs/.
-     - STATUS24
+     - recorded
 
    * - 25
      - With revision A's coordinates kept, revision B's die runs from
@@ -298,7 +298,7 @@ runs are recorded in runs/.
        corner lies.
      - The hand-off read-back check, which compares each LEF's size and pins
        with its DEF.
-     - STATUS25
+     - passes (583.20 BY 105.30)
 
    * - 26
      - The chip's VDD crossing at y = 5.4 um falls in the ceded strip, so VDD
@@ -309,7 +309,7 @@ runs are recorded in runs/.
      - The static drop is run on revision B, and the grid is made denser in
        that band if the margin is short.
      - The IR check of revision B's sign-off run.
-     - STATUS26
+     - passes (0.89% below 27 um, 1.42% worst rail)
 
    * - 27
      - The kept track grid puts an M4 track at exactly 11.340 um and an M6
@@ -318,7 +318,7 @@ runs are recorded in runs/.
      - The first track of each layer is the first at least half a wire
        width inside the edge.
      - Revision B's routing and the DRC check of its sign-off run.
-     - STATUS27
+     - passes (DRC 0)
 
    * - 28
      - The 1.0 um tap halo cuts rows 44 to 47 under the raised kernel SRAMs,
@@ -327,4 +327,4 @@ runs are recorded in runs/.
      - The specification says so in its derivation of revision B.
      - Revision B's early check (taps) and the placement check of its
        sign-off run.
-     - STATUS28
+     - passes

@@ -81,3 +81,10 @@ The placement check and the early check passed on the placed design.
 Not checked by this run: the pin comparison (run by ``make signoff``), the
 hand-off views, and the own checks on revision B's routed netlist, which
 ``make signoff`` runs.
+
+.. image:: ../doc/xtc_revb_placed.png
+   :alt: Routed layout of xtc, revision B
+
+The picture is revision B's routed layout from this run (``make REVISION=B
+picture``). The die starts 11.34 um above revision A's, and the kernel SRAMs
+stand 1.62 um above its south edge.
