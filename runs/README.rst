@@ -119,3 +119,15 @@ file named in the last column.
      - 100,122 placed
      - 42,510 placed
      - 2026-12-22-first-route.rst
+   * - revb-1
+     - 2
+     - revision B, GDS, 64% outline, whole sign-off (frozen and record
+       failed)
+     - +10.3 (sign-off +18.2)
+     - 0
+     - +3.4 (sign-off FF +1.8)
+     - 0
+     - 0
+     - 102,939 placed
+     - 42,710 placed
+     - 2026-12-23-revision-b.rst

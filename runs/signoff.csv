@@ -13,3 +13,17 @@ xtc,setup_slack_ns,0.008705
 xtc,synth_cells,84748
 xtc,timed_endpoints,93052
 xtc,wire_length_um,757580
+xtc_revb,bench_pixels_per_cycle,1
+xtc_revb,cell_area_um2,17109.5
+xtc_revb,core_area_um2,61411
+xtc_revb,die_area_um2,61411
+xtc_revb,excepted_endpoints,340
+xtc_revb,exceptions,10
+xtc_revb,hold_slack_ns,0.00179
+xtc_revb,max_delays_ns,0.6779
+xtc_revb,period_ns,0.6779
+xtc_revb,power_mw,227.592
+xtc_revb,setup_slack_ns,0.018193
+xtc_revb,synth_cells,84748
+xtc_revb,timed_endpoints,93052
+xtc_revb,wire_length_um,821776
