@@ -122,7 +122,7 @@ runs are recorded in runs/.
        sign-off modes set them by case analysis.
      - Sign-off hold in mode ``shift`` at FF, and the own scan shift
        simulation through every chain.
-     - passes (hold +3.2 ps, 16 chains)
+     - passes (hold +3.2 ps in A, +1.8 ps in B, 16 chains)
 
    * - 10
      - A revision B strip of 11.44 um is 238.3 M4 pitches, so kept pins fall

@@ -131,3 +131,25 @@ file named in the last column.
      - 102,939 placed
      - 42,710 placed
      - 2026-12-23-revision-b.rst
+   * - release-1.0 A
+     - 2
+     - revision A, clean checkout, SIGNOFF PASS with release bars
+     - +4.6 (sign-off +8.7)
+     - 0
+     - +3.3 (sign-off FF +3.2)
+     - 0
+     - 0
+     - 100,122 placed
+     - 42,510 placed
+     - 2026-12-23-release-1.0.rst
+   * - release-1.0 B
+     - 2
+     - revision B, clean checkout, SIGNOFF PASS with release bars
+     - +10.3 (sign-off +18.2)
+     - 0
+     - +3.4 (sign-off FF +1.8)
+     - 0
+     - 0
+     - 102,939 placed
+     - 42,710 placed
+     - 2026-12-23-release-1.0.rst
