@@ -67,16 +67,16 @@ on-chip variation inside the block. Input budgets are the latest arrival at
 the pin, and output budgets the time that the chip needs after the pin, both
 counted from the mean arrival of the clock at the block's registers.
 
-=========================================  ==========  ========  ===========
-Ports                                      Clock       Edge      Budget
-=========================================  ==========  ========  ===========
-``pix_in_*`` and ``pix_in_ready``          ``clk``     west      270 ps
-``eye_word``, ``eye_valid``                ``clk``     north     305 ps
-``pix_out_*`` and ``pix_out_ready``        ``clk``     east      340 ps
-``apb_*``                                  ``apb_clk`` south     4.0 ns
-scan ports in functional mode              ``clk``     south     40%
-every port in shift mode (10 ns)           tester      any       40%
-=========================================  ==========  ========  ===========
+=========================================  ===========  ========  ===========
+Ports                                      Clock        Edge      Budget
+=========================================  ===========  ========  ===========
+``pix_in_*`` and ``pix_in_ready``          ``clk``      west      270 ps
+``eye_word``, ``eye_valid``                ``clk``      north     305 ps
+``pix_out_*`` and ``pix_out_ready``        ``clk``      east      340 ps
+``apb_*``                                  ``apb_clk``  south     4.0 ns
+scan ports in functional mode              ``clk``      south     40%
+every port in shift mode (10 ns)           tester       any       40%
+=========================================  ===========  ========  ===========
 
 The chip must time the block's ports from the same reference. With the
 Liberty views this means that the clock at the block's pin is the chip's
