@@ -58,21 +58,19 @@ SETTINGS := flow/settings.tcl $(CONSTRAINTS)
 all: gds
 
 # Checksum stamps
-# $(1) stage, $(2) input files, $(3) make variables that the stage reads
+# $(1) stage, $(2) input files, $(3) make variables that the stage reads,
+# $(4) build folder if not BUILD
 # The temporary file carries the shell's process id, since CI runs both
 # revisions at once and they share the synthesis stamp.
 define stamp
-$(BUILD)/$(1).sum: $(2) FORCE
+$(or $(4),$(BUILD))/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
 	@{ md5sum $(2); echo '$(3)'; } > $$@.$$$$$$$$ && \
 	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 # Synthesis, in revision A's build folder for both revisions
-$(SYNTH_BUILD)/synth.sum: $(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
-	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo 'ITERATIONS=$(ITERATIONS)'; } > $@.$$$$ && \
-	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS),$(SYNTH_BUILD)))
 $(NETLIST): $(SYNTH_BUILD)/synth.sum
 	@mkdir -p $(@D)
 	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth,$(RTL))
