@@ -16,6 +16,13 @@ define run_layout
 laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null
 endef
 
+# Extraction of a routed DEF: script and log
+# OpenRCX in OpenROAD extracts as sign-off does; laypnr's own extraction read
+# 11% more wire capacitance on the same layout (tools/README.rst).
+define run_extraction
+openroad -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+endef
+
 # KLayout script: script, its variables (NAME=VALUE) and log
 define run_klayout
 klayout -zz -r $(1) $(addprefix -rd ,$(2)) > $(3) 2>&1 || { tail -5 $(3); exit 1; }
@@ -26,6 +33,6 @@ EQUIVALENCE := eqcheck
 
 # Every tool of the flow and the checks, installed on the machine
 tool-check:
-	@for tool in gatesyn laypnr poppy eqcheck; do \
+	@for tool in gatesyn laypnr poppy eqcheck openroad klayout; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
