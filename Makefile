@@ -3,7 +3,8 @@
 #   make synth                netlist at ITERATIONS (default 2, as the RTL)
 #   make place                every stage up to the placed timing report
 #   make cts                  repair, clock tree and its report at every corner
-#   make route                global and detailed route, the final views
+#   make route                global and detailed route, the post-route ECO
+#                             and the final views
 #   make gds                  GDS of the final layout (also make all)
 #   make picture check        layout picture and own floorplan check
 #   make signoff              both revisions to GDS, their whole sign-off runs,
@@ -51,10 +52,10 @@ include tests/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl $(CONSTRAINTS)
+SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS)
 
 .PHONY: ci signoff-revision handoff pin-tables all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
-	repair cts global_route detail_route final route gds signoff picture check report-cells clean FORCE
+	repair cts global_route detail_route eco final route gds signoff picture check report-cells clean FORCE
 all: gds
 
 # Checksum stamps
@@ -106,7 +107,15 @@ $(eval $(call layout_stage,repair,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/repair.odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
-$(eval $(call layout_stage,final,$(BUILD)/detail_route.odb))
+
+# Parasitics of a routed stage, extracted from its DEF as sign-off extracts
+# them, for the ECO and the final timing
+$(BUILD)/%.spef: $(BUILD)/%.odb scripts/extract_spef.tcl flow/views.tcl
+	EXTRACT_DEF=$(BUILD)/$*.def EXTRACT_SPEF=$@ $(call run_extraction,scripts/extract_spef.tcl,$(BUILD)/extract_$*.log)
+
+# Post-route ECO on the extracted detailed route, then the final views
+$(eval $(call layout_stage,eco,$(BUILD)/detail_route.odb $(BUILD)/detail_route.spef))
+$(eval $(call layout_stage,final,$(BUILD)/eco.odb $(BUILD)/eco.spef))
 
 # SLVT share of the cells, which stops the flow above 32%
 $(BUILD)/reports/vt_share_%.txt: $(BUILD)/%.odb scripts/vt_share.tcl
@@ -118,6 +127,7 @@ $(BUILD)/cts.odb: | $(BUILD)/reports/vt_share_repair.txt
 $(BUILD)/reports/clock_tree_%.txt: $(BUILD)/%.odb scripts/clock_tree.tcl $(SETTINGS)
 	@mkdir -p $(@D)
 	STAGE=$* $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/clock_tree_$*.log)
+$(BUILD)/reports/clock_tree_final.txt: $(BUILD)/eco.spef
 
 # Routed instances by kind, against the synthesized netlist
 # Neither input is made from here, since that would run the flow.

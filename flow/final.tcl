@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set ::clock_tree_built 1
-load_corners detail_route
+load_corners eco
 
 check_placement
 
@@ -13,8 +13,8 @@ global_connect
 save_stage final
 write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build/final.v
 
-# Timing on extracted wires
-# Extraction drops the router's patches, so it comes after the views are
-# written.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Timing on the parasitics extracted from the ECO's DEF, as sign-off extracts
+# them; the supply connections above change no signal wire. One rules model
+# serves both corners.
+read_spef $build/eco.spef
 report_stage final

@@ -20,4 +20,4 @@ report_design_area >> $reports/placed.txt
 report_clock_min_period >> $reports/placed.txt
 
 # Congestion, by a global route of a copy
-check_routability -allow_congestion -report_file $reports/placed_congestion.rpt
+congestion_report $reports/placed_congestion.rpt

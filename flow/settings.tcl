@@ -1,26 +1,7 @@
 # Layout settings shared by every stage
 
-set platform $::env(PLATFORM)
-set build $::env(BUILD)
-set top xtc
-
-# Views
-set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set lefs [list $tech_lef]
-foreach flavour {R L SL} {
-    lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-lappend lefs $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef
-
-set libraries {}
-foreach flavour {LVT RVT SLVT} {
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-    foreach group {INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120} {
-        lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour].lib.gz
-    }
-}
-lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
-
+source tools/layout.tcl
+source flow/views.tcl
 set constraints constraints/xtc_flow.sdc
 
 # Fast corner, for hold from the clock tree on. The SRAMs have one view, so

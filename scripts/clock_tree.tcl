@@ -1,7 +1,8 @@
 # Insertion delay and skew of every clock at the SS, TT and FF corners
 #
 # Reads the stage that STAGE names (cts by default). Placed stages are timed
-# on estimated wires, routed ones on extracted wires.
+# on estimated wires, routed ones on the wires that scripts/extract_spef.tcl
+# extracted.
 
 source flow/settings.tcl
 
@@ -22,7 +23,8 @@ set_wire_rc -clock -layer M5
 
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    # The final stage only connects supplies, so the ECO's extraction serves.
+    read_spef $build/[expr {$stage eq "final" ? "eco" : $stage}].spef
 } else {
     estimate_parasitics -placement
 }

@@ -25,6 +25,8 @@ def main(build, pending_path):
     checks = [
         ("flow_route_drc", f"{build}/reports/route_violations.txt",
          r"router violations after detailed route:\s*(\d+)", lambda v: v == 0, "router violations"),
+        ("flow_eco_drc", f"{build}/reports/route_violations_eco.txt",
+         r"router violations after the ECO's detailed route:\s*(\d+)", lambda v: v == 0, "router violations after the ECO"),
         ("flow_setup", f"{build}/reports/final.txt",
          r"setup WNS\s*(-?[\d.]+)\s*ps", lambda v: v >= 0, "setup WNS (ps)"),
         ("flow_hold", f"{build}/reports/final.txt",
