@@ -62,16 +62,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location in layout; the RTL only declares the ports and ties scan_out low"
 
-# Revision B is laid out again from revision A's synthesized netlist, so its
-# ports must be those of that netlist. The logic item is not kept: both
-# revisions swap every register for a scan flip-flop and stitch the chains by
-# location in layout, and the clock tree turns the inverters on clock paths
-# into clock inverters, so 22,206 cells differ from the netlist (22,187 of
-# them registers). Their function with scan_en = 0 is proved against the same
-# netlist by the equiv check.
+# Revision B keeps revision A's pins: the same ports, each edge's pins in the
+# same order, and every pin shape in place but those on the south edge, which
+# moves up by the 11.34 um strip that revision B cedes. The start is revision
+# A's final DEF, which make signoff builds first. The south edge's pins (the
+# APB, reset and test ports) are excepted by name. The exception holds for
+# every kept item: with test_mode and scan_en swapped in a copy of the DEF,
+# the check passed and noted "pin_order: frozen.except allows 3 changes". So
+# the check judges the ports and the order and shapes of the 86 pins on the
+# other edges, and scripts/compare_pins.py, which make signoff runs beside it,
+# judges the south edge's order and its move by exactly the strip. The logic
+# is not kept, since both revisions swap every register for a scan flip-flop
+# and stitch the chains by location in layout, and the equiv check proves the
+# function against revision A's synthesized netlist.
 [frozen]
-start = "build/xtc/synth/xtc.v"
-keep = ["ports"]
+start = "build/xtc/final.def"
+keep = ["ports", "pin_order", "pins"]
+except = ["apb_*", "scan_*", "test_mode", "rst_n"]
+reason = "the south edge's pins move up with the edge by the 11.34 um strip that revision B cedes to its south neighbour"
 
 # Supply feed points
 # The chip's M8 straps cross the block's M7 straps every 21.6 um for each net,
