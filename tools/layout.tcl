@@ -11,6 +11,11 @@
 # +11.93 ps. The setting holds across read_db.
 set_joint_inputs 0
 
+# The same setting, for the correlation script that compares both readings
+proc timer_joined_inputs {on} {
+    set_joint_inputs $on
+}
+
 # Congestion of the placed design, by a global route of a copy
 proc congestion_report {file} {
     check_routability -allow_congestion -report_file $file
