@@ -250,3 +250,42 @@ handoff:
 	$(MAKE) --no-print-directory REVISION=A handoff-views || status=1; \
 	$(MAKE) --no-print-directory REVISION=B handoff-views || status=1; \
 	exit $$status
+
+# Timer correlation on a routed database: the named paths of
+# tests/cases/correlation_paths.txt under each timing set-up of the run
+# record, at SS for setup and FF for hold
+# Each set-up is: name, corner, corners loaded, constraints, joined inputs,
+# parasitics (own, own-for-timing or sign-off) and the driverless copy of the
+# functional constraints where the model session used it.
+CORRELATION_BUILD ?= $(BUILD)
+CORRELATION_OUT := $(CORRELATION_BUILD)/correlation
+CORRELATION_SETUPS = \
+	model-1.0:ss:1:$(CORRELATION_OUT)/model/xtc_func.sdc:1:own \
+	flow-1.0:ss:2:constraints/xtc_flow.sdc:1:own-for-timing \
+	signoff-spef-joined:ss:1:constraints/xtc_func.sdc:1:signoff \
+	signoff-spef:ss:1:constraints/xtc_func.sdc:0:signoff \
+	own-spef:ss:1:constraints/xtc_func.sdc:0:own \
+	model-now:ss:1:$(CORRELATION_OUT)/model/xtc_func.sdc:0:signoff \
+	flow-now:ss:2:constraints/xtc_flow.sdc:0:signoff \
+	model-1.0:ff:1:$(CORRELATION_OUT)/model/xtc_func.sdc:1:own \
+	signoff-spef-joined:ff:1:constraints/xtc_func.sdc:1:signoff \
+	signoff-spef:ff:1:constraints/xtc_func.sdc:0:signoff \
+	model-now:ff:1:$(CORRELATION_OUT)/model/xtc_func.sdc:0:signoff \
+	own-spef:ff:1:constraints/xtc_func.sdc:0:own
+
+.PHONY: timer-correlation
+timer-correlation: $(CORRELATION_BUILD)/final.odb scripts/timer_correlation.tcl tests/cases/correlation_paths.txt
+	@mkdir -p $(CORRELATION_OUT)/model
+	for file in xtc_func.sdc xtc_common.sdc; do grep -v '^set_driving_cell ' constraints/$$file > $(CORRELATION_OUT)/model/$$file; done
+	EXTRACT_DEF=$(CORRELATION_BUILD)/final.def EXTRACT_SPEF=$(CORRELATION_OUT)/final.spef \
+	  $(call run_extraction,scripts/extract_spef.tcl,$(CORRELATION_OUT)/extract.log)
+	@for setup in $(CORRELATION_SETUPS); do \
+	  set -- $$(echo $$setup | tr : ' '); name=$$1; corner=$$2; corners=$$3; sdc=$$4; joint=$$5; parasitics=$$6; \
+	  spef=$$( [ $$parasitics = signoff ] && echo $(CORRELATION_OUT)/final.spef || echo own ); \
+	  timing=$$( [ $$parasitics = own-for-timing ] && echo 1 || echo 0 ); \
+	  CORRELATION_DB=$(CORRELATION_BUILD)/final.odb CORRELATION_CORNER=$$corner CORRELATION_CORNERS=$$corners \
+	  CORRELATION_SDC=$$sdc CORRELATION_JOINT=$$joint CORRELATION_SPEF=$$spef CORRELATION_FOR_TIMING=$$timing \
+	  CORRELATION_PATHS=tests/cases/correlation_paths.txt CORRELATION_OUT=$(CORRELATION_OUT)/$$name-$$corner.txt \
+	  $(call run_layout,scripts/timer_correlation.tcl,$(CORRELATION_OUT)/$$name-$$corner.log) || exit 1; \
+	  echo "== $$name $$corner"; sed -n '1,6p' $(CORRELATION_OUT)/$$name-$$corner.txt; \
+	done
