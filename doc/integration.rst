@@ -156,27 +156,53 @@ Hand-off views
 ``make handoff`` writes the views of both revisions into
 ``build/xtc/handoff`` and ``build/xtc_revb/handoff``, and reads each back.
 
-==================  ======================================================
-View                Contents
-==================  ======================================================
-``xtc.gds``         layout, merged with the cells' layouts
-``xtc.v``           final netlist
-``xtc.lef``         outline, signal pins, M7 supply pins, obstructions on
-                    M1 to M7 over the whole block
-``xtc_ss.lib``      SS (0.63 V, 100 C), for setup, functional mode
-``xtc_ff.lib``      FF, for hold, functional mode
-``xtc_ss.spef``,    parasitics of the routed design. ASAP7 has one set of
-``xtc_ff.spef``     extraction rules, so both hold the same values.
-``xtc_func.sdc``,   the sign-off constraints of each mode in one file, with
-``xtc_shift.sdc``   the clocks, budgets, exceptions and their reasons
-``xtc_pins.csv``    the pin table
-==================  ======================================================
+======================  ==================================================
+View                    Contents
+======================  ==================================================
+``xtc.gds``             layout, merged with the cells' layouts
+``xtc.v``               final netlist
+``xtc.lef``             outline, signal pins, M7 supply pins, obstructions
+                        on M1 to M7 over the whole block
+``xtc_ss.lib``          SS (0.63 V, 100 C), for setup, functional mode
+``xtc_ff.lib``          FF, for hold, functional mode
+``xtc_shift_ss.lib``,   SS and FF, shift mode at the tester's 10 ns
+``xtc_shift_ff.lib``
+``xtc_ss.spef``,        parasitics of the routed design, extracted from the
+``xtc_ff.spef``         final DEF by OpenRCX as sign-off extracts them.
+                        ASAP7 has one set of extraction rules, so both hold
+                        the same values.
+``xtc_func.sdc``,       the sign-off constraints of each mode in one file,
+``xtc_shift.sdc``       with the clocks, budgets, exceptions and their
+                        reasons
+``xtc_pins.csv``        the pin table
+======================  ==================================================
 
-Each Liberty view is written in a session of its own, from the functional
-constraints without driving cells, so that the fast view holds only fast
-delays. The read-back check compares the LEF's size and pins with the DEF,
-the Liberty's pins with the netlist's ports, the SPEF's nets with the
-netlist, and each interface's setup or output delay at SS with its budget.
+Each Liberty view is written in a session of its own, from its mode's
+constraints without driving cells and with the SPEF views, so that a fast
+view holds only fast delays. The shift views are written without the mode's
+case analysis, because ``scan_en`` and ``test_mode`` would otherwise have no
+arcs. Both ports reach registers of both clocks, so their arcs relate to
+``clk`` and ``apb_clk``. In its shift run the chip must hold them at 1 by
+its own case analysis, as ``xtc_shift.sdc`` does.
+
+The read-back check compares the LEF's size and pins with the DEF, the
+Liberty's pins with the netlist's ports, and the SPEF's nets with the
+netlist. In the functional views each interface's setup or output delay at
+SS and its hold at FF must meet its budget. In the shift views the scan
+ports must meet the shift mode's 40% budgets in the same way, and every port
+but the two unread address bits must have arcs. Every clock's minimum period
+in each model must be at most the period of the model's mode.
+
+====================================  ===========  ===========
+Minimum period in the models          Revision A   Revision B
+====================================  ===========  ===========
+``clk`` at SS                         657.4 ps     656.3 ps
+``clk`` at FF                         459.5 ps     458.7 ps
+``apb_clk`` at SS                     495.9 ps     524.1 ps
+``apb_clk`` at FF                     254.4 ps     266.1 ps
+====================================  ===========  ===========
+
+The shift models give the same figures as the functional ones.
 
 What integration must honour
 ----------------------------
@@ -191,12 +217,8 @@ What integration must honour
   (about 442 ps where the block's own timing, with its 5% late derate, reads
   464 ps at SS). The chip must derate the block's arcs as it derates a
   cell's, or its outputs read about 22 ps early.
-- Revision A's SS Liberty gives ``clk`` a minimum period of 686.2 ps from
-  one path in lane 0, above the 677.9 ps period. The layout tool's timer, which wrote the
-  view, reads that path at -8.3 ps, and the sign-off timer reads the same
-  netlist and parasitics at a positive slack. A chip timer that checks the
-  models' minimum period will flag it, and the sign-off figure stands.
-- Neither Liberty view covers the shift mode, so ``scan_en`` and
-  ``test_mode`` have no arcs. The shift mode's SDC gives their budgets.
+- The shift models leave ``scan_en`` and ``test_mode`` free, so that they
+  have arcs. The chip's shift run must hold both at 1, as ``xtc_shift.sdc``
+  does.
 - Figures that involve the SRAMs rest on their typical-only timing and power
   views and are estimates.

@@ -13,9 +13,9 @@ HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,xtc.v xtc.gds xtc.lef xtc_pins.csv xtc_pins.rst) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).lib $(HANDOFF)/xtc_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).lib $(HANDOFF)/xtc_shift_$(corner).lib $(HANDOFF)/xtc_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/xtc_$(mode).sdc)
-HANDOFF_RECORDS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).txt) \
+HANDOFF_RECORDS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).txt $(HANDOFF_WORK)/timing_shift_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_signoff.txt $(HANDOFF_WORK)/$(mode)_read.txt)
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --limits $(HANDOFF_LIMITS) --signoff $(HANDOFF_SIGNOFF)
@@ -58,24 +58,51 @@ $(HANDOFF)/xtc.lef: $(HANDOFF_WORK)/xtc_raw.lef scripts/handoff_lef.py
 $(HANDOFF)/xtc_pins.csv $(HANDOFF)/xtc_pins.rst &: $(HANDOFF_WORK)/inputs.sum scripts/pin_table.py
 	python3 scripts/pin_table.py $(BUILD)/final.def $(HANDOFF)/xtc_pins.csv $(HANDOFF)/xtc_pins.rst
 
-# Liberty and SPEF, one session a corner
-# The functional constraints lose their driving cells for the model.
-$(HANDOFF_WORK)/model/xtc_func.sdc: $(CONSTRAINTS)
+# Parasitics
+# Extracted from the final DEF as sign-off extracts it. The rules hold one
+# model, so both corners carry the same file.
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).spef)
+$(HANDOFF_WORK)/xtc.spef: $(HANDOFF_WORK)/inputs.sum scripts/extract_spef.tcl flow/views.tcl
+	EXTRACT_DEF=$(BUILD)/final.def EXTRACT_SPEF=$@ $(call run_extraction,scripts/extract_spef.tcl,$(HANDOFF_WORK)/extract.log)
+$(HANDOFF_SPEF): $(HANDOFF_WORK)/xtc.spef
+	cp $< $@
+
+# Constraints of the models
+# Both modes lose their driving cells. The shift copy also loses the case
+# analysis on scan_en and test_mode, which would leave those ports without
+# arcs. The chip holds them at 1 by its own case analysis in its shift run.
+HANDOFF_MODEL_SDC := $(addprefix $(HANDOFF_WORK)/model/,xtc_common.sdc xtc_func.sdc xtc_shift.sdc)
+$(HANDOFF_MODEL_SDC) &: $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	for file in xtc_func.sdc xtc_common.sdc; do grep -v '^set_driving_cell ' constraints/$$file > $(@D)/$$file; done
-	! grep -n 'set_driving_cell' $(@D)/*.sdc
-$(HANDOFF)/xtc_%.lib $(HANDOFF)/xtc_%.spef $(HANDOFF_WORK)/timing_%.txt: $(HANDOFF_WORK)/inputs.sum \
-    $(HANDOFF_WORK)/model/xtc_func.sdc flow/handoff_timing.tcl
-	HANDOFF_CORNER=$* HANDOFF_WORK=$(HANDOFF_WORK) $(call run_layout,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$*.log)
+	for file in xtc_common.sdc xtc_func.sdc; do grep -v '^set_driving_cell ' constraints/$$file > $(@D)/$$file; done
+	grep -v -e '^set_driving_cell ' -e '^set_case_analysis 1 \[get_ports \(scan_en\|test_mode\)\]$$' constraints/xtc_shift.sdc > $(@D)/xtc_shift.sdc
+	! grep -n 'set_driving_cell' $(HANDOFF_MODEL_SDC)
+	! grep -n '^set_case_analysis' $(@D)/xtc_shift.sdc
+	[ $$(grep -c '^set_case_analysis' $(@D)/xtc_func.sdc) -eq 2 ]
+
+# Liberty, one session a mode and a corner
+# The functional models keep the names xtc_CORNER.lib and timing_CORNER.txt.
+handoff_model_name = xtc_$(if $(filter func,$(1)),,$(1)_)$(2)
+handoff_record_name = timing_$(if $(filter func,$(1)),,$(1)_)$(2)
+define handoff_model
+$(HANDOFF)/$(call handoff_model_name,$(1),$(2)).lib $(HANDOFF_WORK)/$(call handoff_record_name,$(1),$(2)).txt &: \
+    $(HANDOFF_WORK)/inputs.sum $(HANDOFF)/xtc_$(2).spef $(HANDOFF_MODEL_SDC) flow/handoff_timing.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(call handoff_model_name,$(1),$(2)) \
+	  HANDOFF_RECORD=$(HANDOFF_WORK)/$(call handoff_record_name,$(1),$(2)).txt HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $$(call run_layout,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(call handoff_record_name,$(1),$(2)).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
 # SDC of each mode, with the reference pins that the committed constraints
 # choose, then read back in a session of its own
-HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).spef)
 $(HANDOFF_WORK)/%_signoff.txt: $(HANDOFF_SPEF) flow/handoff_modes.tcl $(CONSTRAINTS)
 	HANDOFF_SDC=constraints/xtc_$*.sdc HANDOFF_RECORD=$@ $(call run_layout,flow/handoff_modes.tcl,$(HANDOFF_WORK)/$*_signoff.log)
-$(HANDOFF)/xtc_%.sdc: $(HANDOFF_WORK)/%_signoff.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).txt) \
-    scripts/handoff_sdc.py $(CONSTRAINTS)
-	python3 scripts/handoff_sdc.py $* $< $@ --clocks $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).txt)
+handoff_records_of = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(call handoff_record_name,$(1),$(corner)).txt)
+define handoff_sdc
+$(HANDOFF)/xtc_$(1).sdc: $(HANDOFF_WORK)/$(1)_signoff.txt $(call handoff_records_of,$(1)) scripts/handoff_sdc.py $(CONSTRAINTS)
+	python3 scripts/handoff_sdc.py $(1) $$< $$@ --clocks $(call handoff_records_of,$(1))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 $(HANDOFF_WORK)/%_read.txt: $(HANDOFF)/xtc_%.sdc $(HANDOFF_SPEF) flow/handoff_modes.tcl
 	HANDOFF_SDC=$< HANDOFF_RECORD=$@ $(call run_layout,flow/handoff_modes.tcl,$(HANDOFF_WORK)/$*_read.log)
 

@@ -46,6 +46,15 @@
 # slack by the reference pin's own distance from the derated mean, at most
 # AGREEMENT, and fall below it by the reconvergence credit that the timer
 # gives between the reference pin and the launching register.
+#
+# Shift mode. Both clocks run at the tester's period from edges that coincide
+# at the pins, so L is always that of the clock which the constraints time the
+# port on, whichever clock's registers capture it. scan_en and test_mode reach
+# registers of both clocks, and their arcs relate to both.
+#
+# Minimum period. The writer gives each clock the mode's period less the worst
+# setup slack between that clock's registers in its session, so the model must
+# agree with the session's record to within PERIOD_AGREEMENT.
 
 import argparse
 import csv
@@ -57,9 +66,15 @@ import sys
 import tomllib
 
 DESIGN = "xtc"
-CHECKS = ("views", "lef", "liberty", "spef", "budgets", "pins", "sdc")
+CHECKS = ("views", "lef", "liberty", "spef", "budgets", "shift-liberty", "shift-budgets", "period", "pins", "sdc")
 CORNERS = ("ss", "ff")
 MODES = ("func", "shift")
+
+# Period variables of the constraints, by clock
+PERIODS = {"clk": "core_period", "apb_clk": "apb_period"}
+
+# Ports whose arcs and budgets the shift views must hold
+SCAN_PORTS = ("scan_en", "test_mode", "scan_in[*]", "scan_out[*]")
 
 # Input transitions, ps, as sign-off's BUFx4 drivers give them at the ports
 DATA_TRANSITION = {"ss": 19.0, "ff": 9.0}
@@ -67,8 +82,15 @@ DATA_TRANSITION = {"ss": 19.0, "ff": 9.0}
 # Most that a margin at ideal edges may exceed the model session's port slack, ps
 AGREEMENT = 10.0
 
-# Budget variables of the constraints, by the specification's port entry
-SDC_BUDGETS = {"pix_in_*": "pix_in_budget", "eye_*": "eye_budget", "pix_out_*": "pix_out_budget", "apb_p*": "apb_budget"}
+# Most that a minimum period may differ from the model session's reading, ps
+PERIOD_AGREEMENT = 1.0
+
+# Program that writes the SPEF of sign-off's extraction
+SPEF_PROGRAM = "OpenROAD"
+
+# Budget variables of the constraints and their clocks, by the specification's port entry
+SDC_BUDGETS = {"pix_in_*": ("pix_in_budget", "clk"), "eye_*": ("eye_budget", "clk"),
+               "pix_out_*": ("pix_out_budget", "clk"), "apb_p*": ("apb_budget", "apb_clk")}
 
 results = []
 
@@ -488,15 +510,15 @@ def first_entry(entries, name, mode):
     return None
 
 
-def constraint_numbers(folder):
-    """The numbers of the functional constraints that the budget check rests on."""
-    mode = open(os.path.join(folder, "xtc_func.sdc")).read()
+def constraint_numbers(folder, name):
+    """The numbers of one mode's constraints that the checks rest on."""
+    mode = open(os.path.join(folder, f"xtc_{name}.sdc")).read()
     common = open(os.path.join(folder, "xtc_common.sdc")).read()
     numbers = {}
-    for name in ("core_period", "apb_period"):
-        found = re.search(rf"^set {name} ([\d.]+)", mode, re.M)
-        fail_if(not found, f"no {name} in xtc_func.sdc")
-        numbers[name] = float(found.group(1))
+    for variable in PERIODS.values():
+        found = re.search(rf"^set {variable} ([\d.]+)", mode, re.M)
+        fail_if(not found, f"no {variable} in xtc_{name}.sdc")
+        numbers[variable] = float(found.group(1))
     for side in ("setup", "hold"):
         found = re.search(rf"^set_clock_uncertainty -{side} ([\d.]+) \[all_clocks\]", common, re.M)
         fail_if(not found, f"no {side} uncertainty in xtc_common.sdc")
@@ -505,8 +527,14 @@ def constraint_numbers(folder):
         found = re.search(rf"^set_timing_derate -{side} ([\d.]+) -cell_delay -net_delay\s*$", common, re.M)
         fail_if(not found, f"no {side} derate in xtc_common.sdc")
         numbers[f"derate_{side}"] = float(found.group(1))
+    # The mode's port_share, where it gives one, replaces the default budgets.
+    share = re.search(r"^set port_share ([\d.]+)", mode, re.M)
+    numbers["port_share"] = float(share.group(1)) if share else None
     default_branch = common[common.index("} else {"):]
-    for variable in SDC_BUDGETS.values():
+    for variable, clock in SDC_BUDGETS.values():
+        if share:
+            numbers[variable] = numbers["port_share"] * numbers[PERIODS[clock]]
+            continue
         found = re.search(rf"^\s*set {variable} ([\d.]+)", default_branch, re.M)
         fail_if(not found, f"no {variable} in xtc_common.sdc")
         numbers[variable] = float(found.group(1))
@@ -543,25 +571,56 @@ def port_load(numbers, port):
 
 
 def read_record(path):
-    record = {"reference": {}, "port": {}, "mean": {}}
+    """A timing session's record: reference pins, mean arrivals, worst slacks between registers, port slacks and clocks."""
+    record = {"reference": {}, "port": {}, "mean": {}, "internal": {}, "clock": {}}
     for line in open(path):
         words = line.split()
-        if words[:1] == ["reference"]:
+        if words[:1] == ["reference"] and len(words) == 3:
             record["reference"][words[1]] = words[2]
-        elif words[:1] == ["mean"]:
+        elif words[:1] == ["mean"] and len(words) == 3:
             record["mean"][words[1]] = float(words[2])
-        elif words[:1] == ["port"]:
+        elif words[:1] == ["internal"] and len(words) == 3:
+            record["internal"][words[1]] = None if words[2] == "none" else float(words[2])
+        elif words[:1] == ["port"] and len(words) in (4, 5):
             record["port"][words[1]] = (words[2], words[3])
+            if len(words) == 5:
+                record["clock"][words[1]] = None if words[4] == "none" else words[4]
         elif words:
             raise CheckError(f"{path}: unread line '{line.strip()}'")
     return record
 
 
+def model_name(mode, corner):
+    return f"xtc_{corner}" if mode == "func" else f"xtc_{mode}_{corner}"
+
+
+def model(args, mode, corner):
+    """The Liberty view of one mode and corner, read once."""
+    if (mode, corner) not in args.models:
+        path = os.path.join(args.views, model_name(mode, corner) + ".lib")
+        fail_if(not os.path.isfile(path), f"{path} is missing")
+        args.models[mode, corner] = dict(liberty_cell(path), corner=corner)
+    return args.models[mode, corner]
+
+
+def session(args, mode, corner):
+    """The record of the session that wrote the Liberty view of one mode and corner."""
+    name = f"timing_{corner}.txt" if mode == "func" else f"timing_{mode}_{corner}.txt"
+    fail_if(not args.records, f"no records folder for {name}")
+    path = os.path.join(args.records, name)
+    fail_if(not os.path.isfile(path), f"{path} is missing")
+    return read_record(path)
+
+
+def is_scan_port(name):
+    return any(fnmatch.fnmatchcase(name, pattern.replace("[*]", "[[]*[]]")) for pattern in SCAN_PORTS)
+
+
 # Checks
 
 def check_views(args):
-    files = ["xtc.v", "xtc.gds", "xtc.lef", "xtc_pins.csv"] + [f"xtc_{c}.{kind}" for c in CORNERS for kind in ("lib", "spef")] \
-        + [f"xtc_{m}.sdc" for m in MODES]
+    files = ["xtc.v", "xtc.gds", "xtc.lef", "xtc_pins.csv"] + [f"{model_name(m, c)}.lib" for m in MODES for c in CORNERS] \
+        + [f"xtc_{c}.spef" for c in CORNERS] + [f"xtc_{m}.sdc" for m in MODES]
     missing = [name for name in files if not os.path.isfile(os.path.join(args.views, name))
                or os.path.getsize(os.path.join(args.views, name)) == 0]
     fail_if(missing, f"missing or empty in {args.views}: {' '.join(missing)}")
@@ -652,16 +711,19 @@ def check_lef(args):
     return text, notes
 
 
-def check_liberty(args):
+def check_liberty(args, mode):
     ports, _, _, _ = args.netlist_data
-    numbers = args.numbers
-    allowed_unread = args.unread
+    numbers = args.numbers[mode]
     clocks = set(numbers["clocks"])
+    # The shift model is written without the case analysis on its scan ports.
+    held = set(args.unread) | (set(numbers["case"]) if mode == "func" else set())
     lines = []
     problems = []
     related_by_corner = {}
+    references = {}
     for corner in CORNERS:
-        cell = args.liberty[corner]
+        cell = model(args, mode, corner)
+        timed = session(args, mode, corner)["clock"] if mode == "shift" else {}
         pins = cell["pins"]
         names = set(pins)
         for name in sorted(set(ports) - names):
@@ -680,78 +742,138 @@ def check_liberty(args):
             kinds = {}
             for arc in pin["arcs"]:
                 kinds.setdefault(arc["type"], set()).add(arc["related"])
-            if ports[name] == "input":
-                held = name in numbers["case"] or name in allowed_unread
-                setups = kinds.get("setup_rising", set())
-                holds = kinds.get("hold_rising", set())
-                if held:
-                    if setups or holds:
-                        problems.append(f"{corner}: {name} is held or unread in the functional mode but has checks")
-                    continue
-                if len(setups) != 1 or not setups <= clocks:
-                    problems.append(f"{corner}: {name} has no setup against one clock ({' '.join(sorted(map(str, setups))) or 'none'})")
-                if name not in numbers["no_hold"] and holds != setups:
-                    problems.append(f"{corner}: {name} has no hold against {' '.join(sorted(map(str, setups)))}")
-                related[name] = next(iter(setups), None)
-            else:
-                delays = kinds.get("rising_edge", set())
-                if len(delays) != 1 or not delays <= clocks:
-                    problems.append(f"{corner}: {name} has no delay from one clock ({' '.join(sorted(map(str, delays))) or 'none'})")
-                related[name] = next(iter(delays), None)
+            setups = kinds.get("setup_rising", set())
+            holds = kinds.get("hold_rising", set())
+            if name in held:
+                if setups or holds:
+                    problems.append(f"{corner}: {name} is held or unread in the {mode} mode but has checks")
+                continue
+            found = setups if ports[name] == "input" else kinds.get("rising_edge", set())
+            what = "setup against" if ports[name] == "input" else "delay from"
+            # In the shift mode a port may relate to either clock or both, as
+            # long as it relates to the clock that the constraints time it on.
+            reference = timed.get(name)
+            if reference:
+                if not found or not found <= clocks or reference not in found:
+                    problems.append(f"{corner}: {name} has no {what} {reference} ({' '.join(sorted(map(str, found))) or 'none'})")
+            elif len(found) != 1 or not found <= clocks:
+                problems.append(f"{corner}: {name} has no {what} one clock ({' '.join(sorted(map(str, found))) or 'none'})")
+            if ports[name] == "input" and name not in numbers["no_hold"]:
+                if setups - holds:
+                    problems.append(f"{corner}: {name} has no hold against {' '.join(sorted(map(str, setups - holds)))}")
+                if holds - setups:
+                    problems.append(f"{corner}: {name} has a hold but no setup against {' '.join(sorted(map(str, holds - setups)))}")
+            related[name] = found
+            references[name] = reference or next(iter(found), None)
         related_by_corner[corner] = related
-    if related_by_corner["ss"] != related_by_corner["ff"]:
+    if related_by_corner.get("ss") != related_by_corner.get("ff"):
         problems.append("the corners relate some ports to different clocks")
     fail_if(problems, f"{len(problems)} problems: " + "; ".join(problems[:4]))
-    args.related = related_by_corner["ss"]
+    args.related[mode] = references
 
-    # The model's own reading of the internal paths
-    for corner in CORNERS:
-        cell = args.liberty[corner]
-        for clock in sorted(clocks):
-            tables = [table for arc in cell["pins"][clock]["arcs"] if arc["type"] == "minimum_period"
-                      for table in arc["tables"].values()]
-            if tables:
-                least = max(lookup(table) for table in tables) * cell["time"]
-                period = numbers["clocks"][clock]
-                if least > period:
-                    lines.append(f"note: {corner} gives {clock} a minimum period of {least:.1f} ps, above its {period:.1f} ps")
-    held = sorted(set(numbers["case"]) | set(allowed_unread))
-    counts = {clock: sum(1 for c in args.related.values() if c == clock) for clock in sorted(clocks)}
-    lines.append("ports without checks: " + ", ".join(held) + " (case analysis of the functional mode, or unread)")
+    counts = {clock: sum(1 for found in related_by_corner["ss"].values() if clock in found) for clock in sorted(clocks)}
+    both = sorted(name for name, found in related_by_corner["ss"].items() if len(found) > 1)
+    if mode == "func":
+        lines.append("ports without checks: " + ", ".join(sorted(held)) + " (case analysis of the functional mode, or unread)")
+    else:
+        scan = [name for name in ports if is_scan_port(name)]
+        lines.append(f"checked: the pins and directions of all {len(ports)} ports, the clock pins, and that every other "
+                     f"port but the unread ones has setup and hold or delay arcs against the clock that the shift "
+                     f"constraints time it on, the {len(scan)} scan ports ({', '.join(SCAN_PORTS)}) among them")
+        lines.append("not checked here: the values of the arcs, of which handoff-shift-budgets reads the scan ports'")
+        lines.append("related to both clocks: " + (", ".join(both) or "none")
+                     + "; the chip holds scan_en and test_mode at 1 by its own case analysis in its shift run")
+        lines.append("ports without checks: " + ", ".join(sorted(held)) + " (unread)")
     lines.append("inputs without hold: " + ", ".join(sorted(numbers["no_hold"])) + " (false hold paths of the constraints)")
     return (f"both corners have the netlist's {len(ports)} ports with their directions; "
             + ", ".join(f"{count} timed against {clock}" for clock, count in counts.items())), lines
 
 
+def check_period(args):
+    problems, lines = [], []
+    headroom = None
+    for mode in MODES:
+        numbers = args.numbers[mode]
+        for corner in CORNERS:
+            name = model_name(mode, corner)
+            try:
+                cell = model(args, mode, corner)
+                internal = session(args, mode, corner)["internal"]
+            except CheckError as error:
+                problems.append(str(error))
+                continue
+            for clock in sorted(numbers["clocks"]):
+                period = numbers["clocks"][clock]
+                if clock not in internal:
+                    problems.append(f"the record of {name} has no worst slack between registers of {clock}")
+                    continue
+                slack = internal[clock]
+                tables = [table for arc in cell["pins"][clock]["arcs"] if arc["type"] == "minimum_period"
+                          for table in arc["tables"].values()]
+                if not tables:
+                    if slack is None:
+                        lines.append(f"{mode} {corner} {clock}: no minimum period and no register-to-register paths")
+                        continue
+                    problems.append(f"{name}.lib gives {clock} no minimum period, though it has register-to-register paths")
+                    lines.append(f"{mode} {corner} {clock}: no minimum period; worst register-to-register slack of the session {slack:.1f} ps")
+                    continue
+                least = max(lookup(table) for table in tables) * cell["time"]
+                line = f"{mode} {corner} {clock}: minimum period {least:.1f} ps, period {period:.1f} ps"
+                if slack is not None:
+                    line += f"; worst register-to-register slack of the session {slack:.1f} ps"
+                lines.append(line)
+                if least > period:
+                    problems.append(f"{name}.lib gives {clock} a minimum period of {least:.1f} ps, above the {mode} period of {period:.1f} ps")
+                if slack is not None and abs(least - (period - slack)) > PERIOD_AGREEMENT:
+                    problems.append(f"{name}.lib gives {clock} a minimum period of {least:.1f} ps, where its session's "
+                                    f"slack of {slack:.1f} ps makes {period - slack:.1f} ps")
+                if headroom is None or period - least < headroom[0]:
+                    headroom = (period - least, f"{clock} in the {mode} mode at {corner.upper()}")
+    if problems:
+        report("period", False, "; ".join(problems[:4]), lines)
+        return None
+    fail_if(headroom is None, "no minimum period in any model")
+    return (f"every clock's minimum period in both modes' models is within the mode's period; "
+            f"least headroom {headroom[0]:.1f} ps, for {headroom[1]}"), lines
+
+
 def check_spef(args):
-    _, nets, terminals, _ = args.netlist_data
-    wanted = {net for net in nets if terminals.get(net, 0) >= 2 or net in args.netlist_data[0]}
+    ports, nets, terminals, _ = args.netlist_data
+    # A port without a connection inside has no wire, and the extraction
+    # leaves its net out.
+    wanted = {net for net in nets if terminals.get(net, 0) >= 2}
+    unconnected = sorted(port for port in ports if terminals.get(port, 0) < 2)
     found = {}
     lines = []
     for corner in CORNERS:
         header, spef_nets = read_spef(os.path.join(args.views, f"xtc_{corner}.spef"))
+        fail_if(header.get("*PROGRAM") != SPEF_PROGRAM,
+                f"{corner}: *PROGRAM is {header.get('*PROGRAM')}, not the sign-off extraction's {SPEF_PROGRAM}")
         extra = sorted(spef_nets - nets)
         missing = sorted(wanted - spef_nets)
         fail_if(extra, f"{corner}: {len(extra)} nets are not in the netlist, such as {' '.join(extra[:3])}")
         fail_if(missing, f"{corner}: {len(missing)} connected nets of the netlist are missing, such as {' '.join(missing[:3])}")
         found[corner] = spef_nets
-        lines.append(f"{corner}: {len(spef_nets)} nets, units {header.get('*T_UNIT')} {header.get('*C_UNIT')} {header.get('*R_UNIT')}")
+        lines.append(f"{corner}: {len(spef_nets)} nets from {header.get('*PROGRAM')} {header.get('*VERSION')}, "
+                     f"units {header.get('*T_UNIT')} {header.get('*C_UNIT')} {header.get('*R_UNIT')}")
     fail_if(found["ss"] != found["ff"], "the corners hold different nets")
+    if unconnected:
+        lines.append("ports without a connection inside, and so without a net: " + ", ".join(unconnected))
     skipped = len(nets) - len(found["ss"])
     return (f"both corners hold every connected net of the netlist and no other "
             f"({len(found['ss'])} nets; {skipped} nets with one terminal or none are left out)"), lines
 
 
-def check_budgets(args):
-    limits, numbers = args.limits, args.numbers
+def check_budgets(args, mode):
+    limits, numbers = args.limits, args.numbers[mode]
     problems, lines = [], []
 
     # The specification's figures against the constraints
     clock_entries = limits["timing"]["clock"]
     periods, uncertainty = {}, {}
-    for clock, variable in (("clk", "core_period"), ("apb_clk", "apb_period")):
-        entry = first_entry(clock_entries, clock, "func")
-        fail_if(entry is None, f"the specification has no functional clock {clock}")
+    for clock, variable in PERIODS.items():
+        entry = first_entry(clock_entries, clock, mode)
+        fail_if(entry is None, f"the specification has no {mode} clock {clock}")
         periods[clock] = numbers[variable]
         if abs(entry["period_ns"] * 1000 - numbers[variable]) > 0.05:
             problems.append(f"{clock} period {numbers[variable]} ps differs from the specification's {entry['period_ns']} ns")
@@ -759,12 +881,22 @@ def check_budgets(args):
         if uncertainty[clock] != (numbers["uncertainty_hold"], numbers["uncertainty_setup"]):
             problems.append(f"{clock} uncertainty differs between the specification and the constraints")
     port_entries = limits["timing"]["port"]
-    for pattern, variable in SDC_BUDGETS.items():
-        entry = first_entry(port_entries, pattern.replace("*", "x"), "func")
-        budgets = {entry.get(f"{side}_ns", [0, None])[1] for side in ("input", "output")} - {None}
-        if {numbers[variable]} != {round(b * 1000, 3) for b in budgets}:
-            problems.append(f"{variable} {numbers[variable]} ps differs from the specification's {sorted(budgets)} ns")
-    scan = first_entry(port_entries, "scan_in[0]", "func")
+
+    def upper_budget(entry, key, clock):
+        if f"{key}_ns" in entry:
+            return round(entry[f"{key}_ns"][1] * 1000, 3)
+        if f"{key}_pct" in entry:
+            return round(entry[f"{key}_pct"][1] / 100 * periods[clock], 3)
+        return None
+
+    for pattern, (variable, clock) in SDC_BUDGETS.items():
+        entry = first_entry(port_entries, pattern.replace("*", "x"), mode)
+        fail_if(entry is None, f"the specification has no {mode} entry for {pattern}")
+        budgets = {upper_budget(entry, key, clock) for key in ("input", "output")} - {None}
+        if {round(numbers[variable], 3)} != budgets:
+            problems.append(f"{variable} {numbers[variable]} ps differs from the specification's "
+                            f"{' or '.join(f'{b:.1f}' for b in sorted(budgets))} ps")
+    scan = first_entry(port_entries, "scan_in[0]", mode)
     if scan["input_pct"][1] / 100 != numbers["scan_share"] or scan["input_pct"][1] / 100 != numbers["apb_scan_share"]:
         problems.append("scan budget share differs from the specification's")
     fail_if(problems, "; ".join(problems))
@@ -772,14 +904,14 @@ def check_budgets(args):
     # Mean arrivals against the model's clock tree
     means, model_slacks = {}, {}
     for corner in CORNERS:
-        record = read_record(os.path.join(args.records, f"timing_{corner}.txt"))
+        record = session(args, mode, corner)
         means[corner], model_slacks[corner] = record["mean"], record["port"]
+        cell = model(args, mode, corner)
         for clock in periods:
-            cell = args.liberty[corner]["pins"][clock]
-            tree = {arc["type"]: arc["tables"] for arc in cell["arcs"] if arc["type"].endswith("clock_tree_path")}
+            tree = {arc["type"]: arc["tables"] for arc in cell["pins"][clock]["arcs"] if arc["type"].endswith("clock_tree_path")}
             fail_if(set(tree) != {"min_clock_tree_path", "max_clock_tree_path"}, f"{corner}: {clock} has no clock tree paths")
-            low = lookup(tree["min_clock_tree_path"]["cell_rise"], clock=0.0) * args.liberty[corner]["time"]
-            high = lookup(tree["max_clock_tree_path"]["cell_rise"], clock=0.0) * args.liberty[corner]["time"]
+            low = lookup(tree["min_clock_tree_path"]["cell_rise"], clock=0.0) * cell["time"]
+            high = lookup(tree["max_clock_tree_path"]["cell_rise"], clock=0.0) * cell["time"]
             mean = means[corner].get(clock)
             fail_if(mean is None, f"{corner}: no mean arrival of {clock}")
             fail_if(not low <= mean <= high, f"{corner}: mean arrival {mean:.1f} ps of {clock} lies outside the model's "
@@ -796,7 +928,7 @@ def check_budgets(args):
         mean = means[cell["corner"]][clock]
         period, (hold_u, setup_u) = periods[clock], uncertainty[clock]
         pin = cell["pins"][port]
-        arcs = [arc for arc in pin["arcs"] if arc["related"] == clock]
+        arcs = [arc for arc in pin["arcs"] if arc["related"] in periods]
         if key == "input":
             wanted = "setup_rising" if side == "setup" else "hold_rising"
             values = [lookup(table, clock=0.0, data=transition) * cell["time"]
@@ -815,9 +947,11 @@ def check_budgets(args):
 
     groups, gaps = {}, {}
     for corner, side in (("ss", "setup"), ("ff", "hold")):
-        cell = dict(args.liberty[corner], corner=corner)
-        for port, clock in sorted(args.related.items()):
-            entry = first_entry(port_entries, port, "func")
+        cell = model(args, mode, corner)
+        for port, clock in sorted(args.related[mode].items()):
+            if mode == "shift" and not is_scan_port(port):
+                continue
+            entry = first_entry(port_entries, port, mode)
             key = "input" if args.netlist_data[0][port] == "input" else "output"
             if entry is None or not ({f"{key}_ns", f"{key}_pct"} & set(entry)):
                 continue
@@ -829,7 +963,10 @@ def check_budgets(args):
             value, found = margin(cell, port, clock, side, key, budget, DATA_TRANSITION[corner])
             _, ideal = margin(cell, port, clock, side, key, budget, 0.0)
             slack = float(model_slacks[corner][port][0 if side == "setup" else 1])
-            interface = ", ".join(entry["name"]) if isinstance(entry["name"], list) else entry["name"]
+            if entry["name"] == "*":
+                interface = re.sub(r"\[\d+\]$", "", port)
+            else:
+                interface = ", ".join(entry["name"]) if isinstance(entry["name"], list) else entry["name"]
             group = (side, interface, key, clock)
             if group not in groups or found < groups[group]["margin"]:
                 groups[group] = {"margin": found, "port": port, "value": value, "budget": budget}
@@ -849,15 +986,19 @@ def check_budgets(args):
         if gaps[group][0] > AGREEMENT:
             problems.append(f"{interface} {key}s on {clock}: the model's {side} margin at {gaps[group][1]} exceeds "
                             f"the port slack of its session by {gaps[group][0]:.1f} ps")
+    if mode == "shift":
+        lines.append(f"checked: {', '.join(SCAN_PORTS)} against the specification's shift budgets at "
+                     f"{periods['clk'] / 1000:g} ns, setup at SS and hold at FF; not checked: the other ports' shift budgets")
     lines.append("model: the worst port's setup, hold or derated delay in ps; margin: against the budget; "
                  "gap: the interface's largest difference between the margin at ideal edges and the port slack of the model's session")
     if problems:
-        report("budgets", False, "; ".join(problems[:4]), lines + table)
+        report("shift-budgets" if mode == "shift" else "budgets", False, "; ".join(problems[:4]), lines + table)
         return None
     setup_margin = min(v["margin"] for k, v in groups.items() if k[0] == "setup")
     hold_margin = min(v["margin"] for k, v in groups.items() if k[0] == "hold")
     gap = max(value for value, _ in gaps.values())
-    return (f"{len([g for g in groups if g[0] == 'setup'])} interfaces within their budgets, least setup margin "
+    what = "interfaces" if mode == "func" else "groups of scan ports"
+    return (f"{len([g for g in groups if g[0] == 'setup'])} {what} within their budgets, least setup margin "
             f"{setup_margin:.1f} ps at SS and hold margin {hold_margin:.1f} ps at FF; the model exceeds the port slacks "
             f"of its own session by {gap:.1f} ps at most"), lines + table
 
@@ -978,16 +1119,17 @@ def main():
         return True
 
     # Shared inputs
+    timing = {"liberty", "budgets", "shift-liberty", "shift-budgets", "period"}
+    args.models, args.related = {}, {}
     try:
         args.def_data = read_def(args.def_file)
-        if {"views", "liberty", "spef", "budgets", "sdc"} & wanted:
+        if {"views", "spef", "sdc"} & wanted or timing & wanted:
             args.netlist_data = read_netlist(os.path.join(args.views, "xtc.v"))
-        if {"liberty", "budgets"} & wanted:
-            args.numbers = constraint_numbers(args.constraints)
+        if timing & wanted:
+            args.numbers = {mode: constraint_numbers(args.constraints, mode) for mode in MODES}
             args.limits = read_limits(args.limits)
             configuration = tomllib.load(open(args.signoff, "rb"))
             args.unread = sum((entry["names"] for entry in configuration.get("allow", []) if entry["what"] == "unread_input"), [])
-            args.liberty = {corner: liberty_cell(os.path.join(args.views, f"xtc_{corner}.lib")) for corner in CORNERS}
     except Exception as error:
         report("inputs", False, f"could not be read ({type(error).__name__}: {error})")
         print("handoff checks: 0 passed, 1 failed")
@@ -997,14 +1139,22 @@ def main():
         run("views", check_views, args)
     if "lef" in wanted:
         run("lef", check_lef, args)
-    liberty_ok = "liberty" in wanted and run("liberty", check_liberty, args)
+    liberty_ok = "liberty" in wanted and run("liberty", check_liberty, args, "func")
     if "spef" in wanted:
         run("spef", check_spef, args)
     if "budgets" in wanted:
         if liberty_ok:
-            run("budgets", check_budgets, args)
+            run("budgets", check_budgets, args, "func")
         else:
             report("budgets", False, "not run, since the Liberty check failed or was left out")
+    shift_ok = "shift-liberty" in wanted and run("shift-liberty", check_liberty, args, "shift")
+    if "shift-budgets" in wanted:
+        if shift_ok:
+            run("shift-budgets", check_budgets, args, "shift")
+        else:
+            report("shift-budgets", False, "not run, since the shift Liberty check failed or was left out")
+    if "period" in wanted:
+        run("period", check_period, args)
     if "pins" in wanted:
         run("pins", check_pins, args)
     if "sdc" in wanted:

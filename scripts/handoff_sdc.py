@@ -19,7 +19,7 @@ def read_record(path):
 def read_means(paths):
     means = {}
     for path in paths:
-        corner = re.search(r"timing_(\w+)\.txt$", path).group(1)
+        corner = re.search(r"_([a-z]+)\.txt$", path).group(1)
         for line in open(path):
             words = line.split()
             if words[:1] == ["mean"]:
@@ -41,7 +41,7 @@ def main():
     parser.add_argument("mode", help="func or shift")
     parser.add_argument("record", help="reference pins, from the mode's timing session")
     parser.add_argument("output")
-    parser.add_argument("--clocks", nargs="+", required=True, help="records of the Liberty sessions (timing_CORNER.txt)")
+    parser.add_argument("--clocks", nargs="+", required=True, help="records of the mode's Liberty sessions, one a corner")
     parser.add_argument("--constraints", default="constraints")
     args = parser.parse_args()
 

@@ -2,4 +2,4 @@
 # file: views/xtc_ss.spef
 # checks: spef
 # expect: not in the netlist
-0,/^\*1 /s/^\*1 \(.*\)$/*1 \1_renamed/
+0,/^\*[0-9][0-9]* /s/^\*\([0-9][0-9]*\) \(.*\)$/*\1 \2_renamed/
