@@ -7,8 +7,9 @@ faults that they could show. Each row gives the failing case, its severity,
 the fix now in the specification (or the reason for none), and the test or
 run that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
 from the second. Row 18 was found while the specification was written. Rows
-19 to 24 were found by reading revision A's repository and results, and
-rows 25 to 28 by the review of the revision B plan.
+19 to 24 were found by reading revision A's repository and results,
+rows 25 to 28 by the review of the revision B plan, and rows 29 to 33 by
+reading release 1.0's hand-off views and run records.
 
 The Status column says whether the covering test or run exists and passes at
 the commit that the README names. The bench runs are those of the sign-off
@@ -327,4 +328,56 @@ runs are recorded in runs/.
      - The specification says so in its derivation of revision B.
      - Revision B's early check (taps) and the placement check of its
        sign-off run.
+     - passes
+
+   * - 29
+     - Revision A's SS Liberty gives ``clk`` a minimum period of 686.2 ps,
+       above the 677.9 ps period, because the timer that writes it reads one
+       lane-0 path at -8.3 ps where sign-off reads a positive slack.
+     - high
+     - The cause was measured: the layout tool timed a gate's joined inputs
+       as one event, and its extraction read 11% more wire capacitance than
+       sign-off's. The flow times single inputs and reads an OpenRCX SPEF,
+       and the read-back check fails any model whose minimum period exceeds
+       its mode's period.
+     - runs/2026-12-23-timer-correlation.rst; the period item of
+       ``make handoff`` and its planted case ``handoff_liberty_period``.
+     - passes (``clk`` 657.4 ps in A's SS model, 656.3 ps in B's)
+
+   * - 30
+     - No stage after detailed routing can mend a path or a hold miss that
+       routing creates.
+     - medium
+     - A post-route ECO stage (``make eco``) repairs setup at SS and hold at
+       FF on the extracted parasitics, and reroutes only what it changed.
+     - The ECO of both revisions in the release 1.1 run.
+     - passes (hold at FF +8.0 ps in A, +9.5 ps in B; router violations 0)
+
+   * - 31
+     - No shift-mode model, so a chip timer has no arcs for the test ports.
+     - medium
+     - Shift-mode Liberty views at SS and FF, written with ``scan_en`` and
+       ``test_mode`` free, and read back like the functional ones.
+     - The shift-liberty, shift-budgets and period items of ``make
+       handoff``, with planted cases.
+     - passes
+
+   * - 32
+     - Revision B's kept pins are judged by the project's own script only.
+     - low
+     - The frozen check starts from revision A's final DEF and keeps ports,
+       pin order and pins, with the south edge's pins excepted by name. The
+       exception covers their order too, so the pin comparison still judges
+       the south edge.
+     - Revision B's frozen check in the release 1.1 run, and ``make
+       check-pins``.
+     - passes (118 south pins excepted)
+
+   * - 33
+     - The run records hold no excerpts of sign-off's worst paths, so the
+       margins can't be read from them.
+     - low
+     - Each whole run's record quotes the three worst setup paths at SS and
+       hold paths at FF of each revision, with what limits each.
+     - runs/2026-12-23-release-1.1.rst
      - passes
