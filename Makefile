@@ -252,12 +252,13 @@ handoff:
 	exit $$status
 
 # Timer correlation on a routed database: the named paths of
-# tests/cases/correlation_paths.txt under each timing set-up of the run
-# record, at SS for setup and FF for hold
+# CORRELATION_PATHS under each timing set-up of the run record, at SS for
+# setup and FF for hold
 # Each set-up is: name, corner, corners loaded, constraints, joined inputs,
 # parasitics (own, own-for-timing or sign-off) and the driverless copy of the
 # functional constraints where the model session used it.
 CORRELATION_BUILD ?= $(BUILD)
+CORRELATION_PATHS ?= tests/cases/correlation_paths.txt
 CORRELATION_OUT := $(CORRELATION_BUILD)/correlation
 CORRELATION_SETUPS = \
 	model-1.0:ss:1:$(CORRELATION_OUT)/model/xtc_func.sdc:1:own \
@@ -274,7 +275,7 @@ CORRELATION_SETUPS = \
 	own-spef:ff:1:constraints/xtc_func.sdc:0:own
 
 .PHONY: timer-correlation
-timer-correlation: $(CORRELATION_BUILD)/final.odb scripts/timer_correlation.tcl tests/cases/correlation_paths.txt
+timer-correlation: $(CORRELATION_BUILD)/final.odb scripts/timer_correlation.tcl $(CORRELATION_PATHS)
 	@mkdir -p $(CORRELATION_OUT)/model
 	for file in xtc_func.sdc xtc_common.sdc; do grep -v '^set_driving_cell ' constraints/$$file > $(CORRELATION_OUT)/model/$$file; done
 	EXTRACT_DEF=$(CORRELATION_BUILD)/final.def EXTRACT_SPEF=$(CORRELATION_OUT)/final.spef \
@@ -285,7 +286,7 @@ timer-correlation: $(CORRELATION_BUILD)/final.odb scripts/timer_correlation.tcl 
 	  timing=$$( [ $$parasitics = own-for-timing ] && echo 1 || echo 0 ); \
 	  CORRELATION_DB=$(CORRELATION_BUILD)/final.odb CORRELATION_CORNER=$$corner CORRELATION_CORNERS=$$corners \
 	  CORRELATION_SDC=$$sdc CORRELATION_JOINT=$$joint CORRELATION_SPEF=$$spef CORRELATION_FOR_TIMING=$$timing \
-	  CORRELATION_PATHS=tests/cases/correlation_paths.txt CORRELATION_OUT=$(CORRELATION_OUT)/$$name-$$corner.txt \
+	  CORRELATION_PATHS=$(CORRELATION_PATHS) CORRELATION_OUT=$(CORRELATION_OUT)/$$name-$$corner.txt \
 	  $(call run_layout,scripts/timer_correlation.tcl,$(CORRELATION_OUT)/$$name-$$corner.log) || exit 1; \
 	  echo "== $$name $$corner"; sed -n '1,6p' $(CORRELATION_OUT)/$$name-$$corner.txt; \
 	done

@@ -172,5 +172,73 @@ one with drivers, *sign-off's parasitics, single*, on every path), and the via r
 (the database's cut layers already held the platform's values).
 
 With both causes removed the flow's final timing and the model session read
-every path within 0.1 ps of sign-off, at SS and at FF. The figures of the
-rebuilt layouts of both revisions are in the release 1.1 record.
+every path within 0.1 ps of sign-off, at SS and at FF.
+
+Rebuilt layouts
+---------------
+
+Both revisions were then laid out anew with the fixes, through the ECO
+(runs/2026-12-23-release-1.1.rst). The same make target, with the paths of
+``tests/cases/correlation_paths_1.1_a.txt`` and ``_1.1_b.txt`` (sign-off's
+two worst setup paths at SS and its two worst hold paths at FF), gave these
+slacks in ps. Sign-off's come from its ``sta.tsv``, which lists each
+endpoint's worst path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11 11 11
+
+   * - Timer
+     - A S1
+     - A S2
+     - A H1
+     - A H2
+     - B S1
+     - B S2
+     - B H1
+     - B H2
+   * - flow's final
+     - 20.53
+     - 21.00
+     - 8.66
+     - 8.26
+     - 21.63
+     - 22.18
+     - 9.52
+     - 9.73
+   * - model session
+     - 20.53
+     - 21.00
+     - 8.66
+     - 8.26
+     - 21.63
+     - 22.18
+     - 9.52
+     - 9.73
+   * - layout tool's own extraction
+     - 15.08
+     - 19.27
+     - 9.63
+     - 9.53
+     - 18.78
+     - 17.42
+     - 13.02
+     - 11.01
+   * - sign-off
+     - 20.62
+     - 21.03
+     - 7.99
+     - 8.25
+     - 21.70
+     - 22.23
+     - 9.53
+     - 9.66
+
+The flow and the model agree with sign-off within 0.1 ps on every path but
+revision A's H1, a register-to-SRAM write path, which they read 0.67 ps
+better. There the launch and the capture clock arrive as in sign-off within
+0.1 ps, and the SRAM's clock pin 0.55 ps earlier, with the reconvergence
+credit 0.07 ps larger. We did not trace these 0.6 ps further; they lie
+well inside the 5 ps that was asked. On its own extraction the layout tool
+would have read setup up to 5.5 ps pessimistic and hold up to 3.5 ps
+optimistic.
