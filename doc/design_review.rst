@@ -310,7 +310,8 @@ runs are recorded in runs/.
      - The static drop is run on revision B, and the grid is made denser in
        that band if the margin is short.
      - The IR check of revision B's sign-off run.
-     - passes (0.89% below 27 um, 1.42% worst rail)
+     - passes (1.40% at release 1.1, the worst VDD point at y = 18.1 um,
+       in that band)
 
    * - 27
      - The kept track grid puts an M4 track at exactly 11.340 um and an M6

@@ -94,8 +94,8 @@ period, so the chip needs no constraint between them.
 ==================================  ===========  ===========
 Mean insertion delay at SS          Revision A   Revision B
 ==================================  ===========  ===========
-``clk``                             274 ps       258 ps
-``apb_clk``                         77 ps        68 ps
+``clk``                             280 ps       249 ps
+``apb_clk``                         77 ps        56 ps
 ==================================  ===========  ===========
 
 Resets
@@ -213,10 +213,11 @@ What integration must honour
   it on M8 and above only.
 - The port budgets assume the clock reference above. The block's own
   insertion delay is in the Liberty views.
-- The Liberty views hold clock-to-output delays without on-chip variation
-  (about 442 ps where the block's own timing, with its 5% late derate, reads
-  464 ps at SS). The chip must derate the block's arcs as it derates a
-  cell's, or its outputs read about 22 ps early.
+- The Liberty views hold clock-to-output delays without on-chip variation,
+  so a late arc reads the block's own late arrival divided by its 5% late
+  derate (about 22 ps less on a pixel output at SS). The chip must derate
+  the block's arcs as it derates a cell's, or its outputs read that much
+  early.
 - The shift models leave ``scan_en`` and ``test_mode`` free, so that they
   have arcs. The chip's shift run must hold both at 1, as ``xtc_shift.sdc``
   does.

@@ -85,6 +85,7 @@ hand-off views, and the own checks on revision B's routed netlist, which
 .. image:: ../doc/xtc_revb_placed.png
    :alt: Routed layout of xtc, revision B
 
-The picture is revision B's routed layout from this run (``make REVISION=B
-picture``). The die starts 11.34 um above revision A's, and the kernel SRAMs
+The picture is revision B's routed layout of release 1.1 (``make REVISION=B
+picture``). That of this run had the same outline, SRAMs and pins, and
+differed in the placement of its cells. The die starts 11.34 um above revision A's, and the kernel SRAMs
 stand 1.62 um above its south edge.

@@ -239,6 +239,6 @@ revision A's H1, a register-to-SRAM write path, which they read 0.67 ps
 better. There the launch and the capture clock arrive as in sign-off within
 0.1 ps, and the SRAM's clock pin 0.55 ps earlier, with the reconvergence
 credit 0.07 ps larger. We did not trace these 0.6 ps further; they lie
-well inside the 5 ps that was asked. On its own extraction the layout tool
+well inside the 5 ps of agreement that the flow is held to. On its own extraction the layout tool
 would have read setup up to 5.5 ps pessimistic and hold up to 3.5 ps
 optimistic.

@@ -153,3 +153,47 @@ file named in the last column.
      - 102,939 placed
      - 42,710 placed
      - 2026-12-23-release-1.0.rst
+   * - correlation
+     - 2
+     - release 1.0 database of revision A timed again, no layout
+     - +8.6 (model session, was -8.3; sign-off +8.7)
+     - 0
+     - +3.2 (FF)
+     - \-
+     - \-
+     - 100,122 placed
+     - 42,510 placed
+     - 2026-12-23-timer-correlation.rst
+   * - skew-15 A
+     - 2
+     - revision A through the ECO with a 15 ps skew bound, not taken
+     - +21.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - \-
+     - 42,955 placed
+     - 2026-12-23-release-1.1.rst
+   * - release-1.1 A
+     - 2
+     - revision A, clean checkout, SIGNOFF PASS with release bars
+     - +20.5 (sign-off +20.6)
+     - 0
+     - +8.3 (sign-off FF +8.0)
+     - 0
+     - 0
+     - 103,515 placed
+     - 42,744 placed
+     - 2026-12-23-release-1.1.rst
+   * - release-1.1 B
+     - 2
+     - revision B, clean checkout, SIGNOFF PASS with release bars
+     - +21.6 (sign-off +21.7)
+     - 0
+     - +9.5 (sign-off FF +9.5)
+     - 0
+     - 0
+     - 102,278 placed
+     - 42,593 placed
+     - 2026-12-23-release-1.1.rst
