@@ -266,8 +266,27 @@ Minimum periods in the models, in ps (the shift models give the same):
    B func ss clk: minimum period 656.3 ps, period 677.9 ps; worst register-to-register slack of the session 21.6 ps
    B func ff clk: minimum period 458.7 ps, period 677.9 ps; worst register-to-register slack of the session 219.5 ps
 
+Revision B's kept pins
+----------------------
+
+Revision B's frozen check now starts from revision A's final DEF and keeps
+ports, pin order and pins, with the south edge's pins (``apb_*``,
+``scan_*``, ``test_mode``, ``rst_n``) excepted, since that edge moves up by
+the ceded 11.34 um. Without the exception it failed on exactly those 118
+pins. The exception holds for every kept item: on a copy of revision B's DEF
+with ``test_mode`` and ``scan_en`` swapped, the check passed and noted
+``pin_order: frozen.except allows 3 changes``. The south edge's order is
+therefore judged by ``scripts/compare_pins.py`` alone, which ``make
+signoff`` runs beside it and whose self-test fails on that swap.
+
 What was not run
 ----------------
+
+The release run's record check compared its figures with release 1.0's rows
+of ``runs/signoff.csv``, within the command's 2%. The rows were then renewed
+from the release builds, by ``signoff run --record --only
+placement,routing,power,slack`` on each revision, which gave the same
+figures as the release run.
 
 The ECO's before figures are the flow's timer, not a sign-off run of the
 detailed route. The clock-to-output arcs of the Liberty views still carry no
