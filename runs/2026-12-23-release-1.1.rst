@@ -279,8 +279,8 @@ with ``test_mode`` and ``scan_en`` swapped, the check passed and noted
 therefore judged by ``scripts/compare_pins.py`` alone, which ``make
 signoff`` runs beside it and whose self-test fails on that swap.
 
-What was not run
-----------------
+Notes and what was not run
+--------------------------
 
 The release run's record check compared its figures with release 1.0's rows
 of ``runs/signoff.csv``, within the command's 2%. The rows were then renewed
