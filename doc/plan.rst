@@ -433,6 +433,13 @@ Clock tree. ``clk`` enters at the middle of the north edge. SRAM clock pins are
 taken off the tree while it is built and hung on the register tree afterwards,
 so that the SRAMs and their registers are clocked alike.
 
+Closure. Every routed stage is timed on an extraction of its DEF that equals
+sign-off's, with each gate input timed alone as sign-off times it. After
+detailed routing an ECO repairs setup at SS with 5 ps and hold at FF with
+8 ps in hand, beyond the 20 ps and 8 ps of uncertainty. The 8 ps of hold
+cover the 4 to 6 ps by which flat chip timing can read hold inside a block
+worse than the block alone.
+
 Power. Standard-cell rails on M1 and M2 join M5 vertical, M6 horizontal and
 M7 vertical straps. The M7 straps are the block's power pins. The SRAMs get a
 macro grid of their own from M5. Static drop must stay within 3% per rail at
