@@ -118,25 +118,7 @@ puts $changes
 lappend summary $changes
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Fill, as in detailed route
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
-    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
-
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-
-# Violations left, from the router's own report
-set markers 0
-set file [open $reports/eco_drc.rpt]
-foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" $line]} {
-        incr markers
-    }
-}
-close $file
+set markers [fill_and_route $reports/eco_drc.rpt]
 lappend summary "router violations after the ECO's detailed route: $markers"
 
 set report [open $reports/eco.txt w]

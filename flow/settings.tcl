@@ -71,3 +71,29 @@ proc save_stage {stage} {
     write_db $build/$stage.odb
     write_def $build/$stage.def
 }
+
+# Fill and detailed route of a placed design
+# Decap cells go in before routing, so that the router sees their M1, and
+# being wide they keep the count of fill instances down. Plain fillers take
+# the gaps that no decap fits. Returns the violations left in the router's
+# own report.
+proc fill_and_route {drc_report} {
+    filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+        DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    check_placement
+
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+    set markers 0
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $file
+    return $markers
+}
