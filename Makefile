@@ -254,30 +254,32 @@ handoff:
 # Timer correlation on a routed database: the named paths of
 # CORRELATION_PATHS under each timing set-up of the run record, at SS for
 # setup and FF for hold
-# Each set-up is: name, corner, corners loaded, constraints, joined inputs,
-# parasitics (own, own-for-timing or sign-off) and the driverless copy of the
-# functional constraints where the model session used it.
+# Each set-up is: name, corner, corners loaded, constraints, joined inputs
+# and parasitics (own, own-for-timing or sign-off). The model session's set-ups
+# take the hand-off views' driverless copy of the functional constraints. The
+# default paths are those of revision A's release 1.0 layout; the rebuilt
+# layouts have lists of their own in tests/cases.
 CORRELATION_BUILD ?= $(BUILD)
 CORRELATION_PATHS ?= tests/cases/correlation_paths.txt
+CORRELATION_MODEL_SDC := $(HANDOFF_WORK)/model/xtc_func.sdc
 CORRELATION_OUT := $(CORRELATION_BUILD)/correlation
 CORRELATION_SETUPS = \
-	model-1.0:ss:1:$(CORRELATION_OUT)/model/xtc_func.sdc:1:own \
+	model-1.0:ss:1:$(CORRELATION_MODEL_SDC):1:own \
 	flow-1.0:ss:2:constraints/xtc_flow.sdc:1:own-for-timing \
 	signoff-spef-joined:ss:1:constraints/xtc_func.sdc:1:signoff \
 	signoff-spef:ss:1:constraints/xtc_func.sdc:0:signoff \
 	own-spef:ss:1:constraints/xtc_func.sdc:0:own \
-	model-now:ss:1:$(CORRELATION_OUT)/model/xtc_func.sdc:0:signoff \
+	model-now:ss:1:$(CORRELATION_MODEL_SDC):0:signoff \
 	flow-now:ss:2:constraints/xtc_flow.sdc:0:signoff \
-	model-1.0:ff:1:$(CORRELATION_OUT)/model/xtc_func.sdc:1:own \
+	model-1.0:ff:1:$(CORRELATION_MODEL_SDC):1:own \
 	signoff-spef-joined:ff:1:constraints/xtc_func.sdc:1:signoff \
 	signoff-spef:ff:1:constraints/xtc_func.sdc:0:signoff \
-	model-now:ff:1:$(CORRELATION_OUT)/model/xtc_func.sdc:0:signoff \
+	model-now:ff:1:$(CORRELATION_MODEL_SDC):0:signoff \
 	own-spef:ff:1:constraints/xtc_func.sdc:0:own
 
 .PHONY: timer-correlation
-timer-correlation: $(CORRELATION_BUILD)/final.odb scripts/timer_correlation.tcl $(CORRELATION_PATHS)
-	@mkdir -p $(CORRELATION_OUT)/model
-	for file in xtc_func.sdc xtc_common.sdc; do grep -v '^set_driving_cell ' constraints/$$file > $(CORRELATION_OUT)/model/$$file; done
+timer-correlation: $(CORRELATION_BUILD)/final.odb scripts/timer_correlation.tcl $(CORRELATION_PATHS) $(HANDOFF_MODEL_SDC)
+	@mkdir -p $(CORRELATION_OUT)
 	EXTRACT_DEF=$(CORRELATION_BUILD)/final.def EXTRACT_SPEF=$(CORRELATION_OUT)/final.spef \
 	  $(call run_extraction,scripts/extract_spef.tcl,$(CORRELATION_OUT)/extract.log)
 	@for setup in $(CORRELATION_SETUPS); do \
