@@ -77,6 +77,11 @@ layouts; those after are sign-off's.
      - 0
      - 0
 
+The first ECO run of revision A added nothing: it locked every placed cell
+before taking the fill out, so the fill stayed, the rows were 96% full and
+hold repair found no room for its cells (RSZ-9913), leaving hold at +0.9 ps.
+The fill now goes before the cells are locked.
+
 Setup was met before the ECO, and the ECO left it met. The hold margin
 reached is the ECO's own aim of 8 ps, since the repair stops once every end
 has it by the flow's reading; sign-off reads revision A's worst at 7.99 ps.

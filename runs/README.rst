@@ -164,6 +164,17 @@ file named in the last column.
      - 100,122 placed
      - 42,510 placed
      - 2026-12-23-timer-correlation.rst
+   * - eco-0 A
+     - 2
+     - revision A, first ECO, failed: no hold buffer placed
+     - +20.5
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - \-
+     - \-
+     - 2026-12-23-release-1.1.rst
    * - skew-15 A
      - 2
      - revision A through the ECO with a 15 ps skew bound, not taken
