@@ -54,7 +54,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS)
 
-.PHONY: ci signoff-revision handoff pin-tables all synth floorplan pdn pin_access scan_swap global_place scan_stitch detail_place report place \
+.PHONY: ci signoff-revision handoff pin-tables all synth floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells clean FORCE
 all: gds
 
@@ -90,7 +90,8 @@ $(eval $(call layout_stage,floorplan,$(NETLIST),UTILIZATION=$(UTILIZATION) CORE_
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pin_access,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pin_access.odb))
-$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb))
+$(eval $(call layout_stage,spares,$(BUILD)/scan_swap.odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/spares.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb))
 
@@ -174,10 +175,15 @@ doc/$(notdir $(BUILD))_placed.png: $(BUILD)/final.odb scripts/picture.py
 	$(call run_klayout,scripts/picture.py,platform=$(PLATFORM) def=$(BUILD)/final.def png=$@,$(BUILD)/picture.log)
 picture: doc/$(notdir $(BUILD))_placed.png
 
-# Own floorplan and scan check, on the placed database
-check: $(BUILD)/detail_place.odb scripts/check_floorplan.tcl
-	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check.log) || { cat $(BUILD)/check.log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $(BUILD)/check.log
+# Own floorplan and scan check, on the placed database, and spare-cell check,
+# on the final one
+check: $(BUILD)/detail_place.odb $(BUILD)/final.odb scripts/check_floorplan.tcl scripts/check_spares.tcl
+	@status=0; \
+	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check.log) || status=1; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/check.log || { tail -5 $(BUILD)/check.log; status=1; }; \
+	$(call run_layout,scripts/check_spares.tcl,$(BUILD)/check_spares.log) || status=1; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/check_spares.log || { tail -5 $(BUILD)/check_spares.log; status=1; }; \
+	exit $$status
 
 # Continuous integration
 # Each step runs even after an earlier one failed, and the last line counts

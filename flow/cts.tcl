@@ -66,7 +66,19 @@ detailed_placement
 # along the core from there.
 set_cts_config -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL
+# Spare flops are sinks like any other, and the builder stops at a flop under
+# dont_touch, so it is lifted while the tree is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        lappend spare_flops $inst
+        $inst setDoNotTouch 0
+    }
+}
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 report_cts -out_file $build/reports/cts.txt
 

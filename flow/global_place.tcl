@@ -1,7 +1,7 @@
 # Global placement, timing driven
 
 source flow/settings.tcl
-load_stage scan_swap
+load_stage spares
 
 global_placement -timing_driven -density 0.6
 

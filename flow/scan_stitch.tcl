@@ -70,6 +70,16 @@ proc serpentine {flops} {
     return $order
 }
 
+# Spare flops are under dont_touch, which also bars new connections, so it
+# is lifted while the chains are stitched.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        lappend spare_flops $inst
+        $inst setDoNotTouch 0
+    }
+}
+
 # Flops by domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -141,5 +151,9 @@ dict for {chain flops} $chains {
 }
 close $report
 puts [exec cat $build/reports/scan_chains.txt]
+
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 save_stage scan_stitch
