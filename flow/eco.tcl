@@ -47,14 +47,9 @@ proc cell_state {block} {
 }
 set before [cell_state $block]
 
-# Cells that the repair leaves alone stay where they are. The fill goes
-# first, since locked fill would stay.
+# The fill goes first, since it would hold every cell in place. Cells stay
+# unlocked through the repair, because the repair sizes no locked cell.
 remove_fillers
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
     -skip_buffer_removal -skip_cell_moves -skip_placing_again
@@ -64,8 +59,9 @@ lappend summary [eco_summary "after repair, new wires estimated"]
 # New and resized cells are placed, the others keep their places.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
