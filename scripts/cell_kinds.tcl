@@ -60,6 +60,7 @@ set kinds {
     remap     "gates remapped by timing repair"
     clock     "clock tree buffers"
     tie       "tie cells added"
+    spare     "spare cells"
     tap       "taps and end caps"
     fill      "fill and decap cells"
     sram      "SRAMs"
@@ -85,6 +86,9 @@ proc kind_of {name master} {
         return ""
     }
 
+    if {[regexp {^spare_[a-z0-9]+_[a-z]+\d+$} $name]} {
+        return spare
+    }
     switch [$master getType] {
         CORE_WELLTAP { return tap }
         CORE_SPACER { return fill }

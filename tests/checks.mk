@@ -166,7 +166,7 @@ CELLS_SELFTEST = $(CHECKS)/selftest/cells
 report-cells-selftest:
 	@rm -rf $(CELLS_SELFTEST) && mkdir -p $(CELLS_SELFTEST)/synth $(CELLS_SELFTEST)/reports
 	@ln -s $(abspath $(NETLIST)) $(CELLS_SELFTEST)/synth/xtc.v
-	@CHECK_DATABASE=$(BUILD)/final.odb CHECK_CASE=tests/cases/cells_spare_buffer.tcl CHECK_COPY=$(CELLS_SELFTEST)/final.odb \
+	@CHECK_DATABASE=$(BUILD)/final.odb CHECK_CASE=tests/cases/cells_stray_buffer.tcl CHECK_COPY=$(CELLS_SELFTEST)/final.odb \
 	  $(call run_layout,tests/plant_case.tcl,$(CELLS_SELFTEST)/plant.log)
 	@BUILD=$(CELLS_SELFTEST) $(call run_layout,scripts/cell_kinds.tcl,$(CELLS_SELFTEST)/cell_kinds.log); \
 	  sh tests/expect_failure.sh report-cells 'instances fit no kind' $$? $(CELLS_SELFTEST)/reports/cell_kinds.txt
