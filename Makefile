@@ -51,10 +51,13 @@ include tools/checks.mk
 include tests/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
+# Release 1.2's function, which the base layers carry: rtl/ with the files
+# that metal revision 1 changed taken from eco/base
+BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(file)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS)
 
-.PHONY: ci signoff-revision handoff pin-tables all synth floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
+.PHONY: ci signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells clean FORCE
 all: gds
 
@@ -70,12 +73,21 @@ $(or $(4),$(BUILD))/$(1).sum: $(2) FORCE
 	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-# Synthesis, in revision A's build folder for both revisions
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS),$(SYNTH_BUILD)))
+# Synthesis, in revision A's build folder for both revisions: the base's
+# function for the layout, and the function of rtl/ for the metal revision's
+# equivalence
+$(eval $(call stamp,synth,$(BASE_RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS),$(SYNTH_BUILD)))
 $(NETLIST): $(SYNTH_BUILD)/synth.sum
 	@mkdir -p $(@D)
-	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth,$(RTL))
+	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth,$(BASE_RTL))
 synth: $(NETLIST)
+
+FUNCTION_NETLIST := $(SYNTH_BUILD)/synth_function/xtc.v
+$(eval $(call stamp,synth_function,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS),$(SYNTH_BUILD)))
+$(FUNCTION_NETLIST): $(SYNTH_BUILD)/synth_function.sum
+	@mkdir -p $(@D)
+	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth_function,$(RTL))
+synth-function: $(FUNCTION_NETLIST)
 
 # Layout stages, each from the database before it
 # $(1) stage, $(2) database or netlist it starts from, $(3) make variables
@@ -149,6 +161,34 @@ $(BUILD)/xtc.gds: $(BUILD)/final.odb scripts/gds.py
 	$(call run_klayout,scripts/gds.py,platform=$(PLATFORM) def=$(BUILD)/final.def gds=$@,$(BUILD)/gds.log)
 gds: $(BUILD)/xtc.gds route
 
+# Metal revision
+# The patch is laid on the spare cells of the final layout, in a build
+# folder of its own whose views carry the names of the base's.
+METAL_PATCH ?= eco/input_stall.txt
+METAL_BUILD := $(BUILD)_metal
+METAL_SIGNOFF_CONFIG := $(patsubst %.toml,%_metal.toml,$(SIGNOFF_CONFIG))
+$(eval $(call stamp,metal_eco,$(BUILD)/final.odb $(BUILD)/eco.spef $(METAL_PATCH) flow/metal_eco.tcl flow/port_paths.tcl tools/net_layers.tcl $(SETTINGS),,$(METAL_BUILD)))
+$(METAL_BUILD)/final.odb: $(METAL_BUILD)/metal_eco.sum
+	BUILD=$(METAL_BUILD) BASE_BUILD=$(BUILD) ECO_PATCH=$(METAL_PATCH) $(call run_layout,flow/metal_eco.tcl,$(METAL_BUILD)/metal_eco.log) || \
+	    { grep -E '^FAIL' $(METAL_BUILD)/metal_eco.log || tail -5 $(METAL_BUILD)/metal_eco.log; rm -f $@; exit 1; }
+$(METAL_BUILD)/eco.spef: $(METAL_BUILD)/final.odb scripts/extract_spef.tcl flow/views.tcl
+	EXTRACT_DEF=$(METAL_BUILD)/final.def EXTRACT_SPEF=$@ $(call run_extraction,scripts/extract_spef.tcl,$(METAL_BUILD)/extract_final.log)
+$(METAL_BUILD)/reports/final.txt: $(METAL_BUILD)/eco.spef flow/metal_report.tcl flow/port_paths.tcl
+	BUILD=$(METAL_BUILD) $(call run_layout,flow/metal_report.tcl,$(METAL_BUILD)/metal_report.log)
+$(METAL_BUILD)/xtc.gds: $(METAL_BUILD)/final.odb scripts/gds.py
+	$(call run_klayout,scripts/gds.py,platform=$(PLATFORM) def=$(METAL_BUILD)/final.def gds=$@,$(METAL_BUILD)/gds.log)
+metal: $(METAL_BUILD)/xtc.gds $(METAL_BUILD)/reports/final.txt
+
+# Base layers against the checksum that release 1.2 recorded, for the base
+# and for its metal revision
+BASE_LAYERS_RECORD ?= eco/base_layers.txt
+base-check:
+	@status=0; \
+	for def in $(BUILD)/final.def $(METAL_BUILD)/final.def; do \
+	    [ -f $$def ] || { echo "FAIL base-layers: no $$def"; status=1; continue; }; \
+	    python3 scripts/base_layers.py check $$def $(BASE_LAYERS_RECORD) $(notdir $(BUILD)) || status=1; \
+	done; exit $$status
+
 # Sign-off of the final layout, one whole run at a time
 # make signoff builds and signs off both revisions one after the other, with
 # the own checks of each, and then compares their pins.
@@ -158,8 +198,28 @@ SIGNOFF_FLAGS ?=
 signoff-revision: gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
-	$(MAKE) --no-print-directory check checks SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory check checks CHECK_RTL='$(BASE_RTL)' SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v || status=1; \
 	python3 scripts/flow_gate.py $(BUILD) signoff/pending || status=1; \
+	exit $$status
+
+# Sign-off of metal revision 1 of both revisions, with the base-layer
+# checksums, the own checks on its netlist and the pin comparison
+signoff-metal-revision: metal $(FUNCTION_NETLIST)
+	signoff run $(METAL_SIGNOFF_CONFIG) -D build=$(BUILD) -D metal=$(METAL_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/$(notdir $(METAL_BUILD)); \
+	status=$$?; \
+	$(MAKE) --no-print-directory base-check || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS=$(METAL_BUILD)/checks SCAN_NETLIST=$(METAL_BUILD)/final.v \
+	    EQUIVALENCE_NETLIST=$(METAL_BUILD)/final.v EQUIVALENCE_HINTS=$(SYNTH_BUILD)/synth_function/stages || status=1; \
+	python3 scripts/flow_gate.py $(METAL_BUILD) signoff/pending || status=1; \
+	exit $$status
+
+signoff-metal:
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=A signoff-metal-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=B signoff-metal-revision || status=1; \
+	$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def || status=1; \
+	echo "make signoff-metal: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 signoff:
@@ -200,15 +260,23 @@ CI_STEPS_A = \
 	"signoff run signoff/xtc.toml --early build/xtc/detail_place.def --out $(CI_OUT)/ci_early" \
 	"$(MAKE) --no-print-directory check-four-state check-latency" \
 	"$(MAKE) --no-print-directory REVISION=A check-scan SCAN_NETLIST=build/xtc/final.v" \
-	"$(MAKE) --no-print-directory REVISION=A check-equivalence EQUIVALENCE_NETLIST=build/xtc/final.v"
+	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECK_RTL='$(BASE_RTL)' EQUIVALENCE_NETLIST=build/xtc/final.v" \
+	"$(MAKE) --no-print-directory REVISION=A metal synth-function" \
+	"$(MAKE) --no-print-directory REVISION=A base-check" \
+	"$(MAKE) --no-print-directory REVISION=A check-scan CHECKS=build/xtc_metal/checks SCAN_NETLIST=build/xtc_metal/final.v" \
+	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECKS=build/xtc_metal/checks EQUIVALENCE_NETLIST=build/xtc_metal/final.v EQUIVALENCE_HINTS=build/xtc/synth_function/stages" \
+	"$(MAKE) --no-print-directory REVISION=A check-spares-selftest check-base-selftest check-metal-selftest"
 CI_STEPS_B = \
 	"$(MAKE) --no-print-directory REVISION=B gds" \
 	"$(MAKE) --no-print-directory REVISION=B check" \
 	"python3 scripts/flow_gate.py build/xtc_revb signoff/pending" \
 	"signoff run signoff/xtc_revb.toml --only grid --out $(CI_OUT)/ci_grid_revb" \
-	"signoff run signoff/xtc_revb.toml --early build/xtc_revb/detail_place.def --out $(CI_OUT)/ci_early_revb"
+	"signoff run signoff/xtc_revb.toml --early build/xtc_revb/detail_place.def --out $(CI_OUT)/ci_early_revb" \
+	"$(MAKE) --no-print-directory REVISION=B metal" \
+	"$(MAKE) --no-print-directory REVISION=B base-check"
 CI_STEPS_AFTER = \
-	"$(MAKE) --no-print-directory check-pins"
+	"$(MAKE) --no-print-directory check-pins" \
+	"$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def"
 
 define ci_steps
 passed=0; failed=0; \

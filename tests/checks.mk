@@ -37,13 +37,14 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins
-.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest \
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
 checks: check-four-state check-latency check-scan check-equivalence
 
 check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest \
-	check-equivalence-selftest check-pins-selftest report-cells-selftest
+	check-equivalence-selftest check-pins-selftest report-cells-selftest \
+	check-spares-selftest check-base-selftest check-metal-selftest
 
 # Patched copy of the RTL: patch, folder
 define patched_rtl
@@ -205,3 +206,44 @@ check-equivalence-selftest:
 	@{ $(call equivalence_check,$(CHECKS)/selftest/equivalence/rtl/*.sv,$(EQUIVALENCE_NETLIST),$(CHECKS)/selftest/equivalence); } \
 	  > $(CHECKS)/selftest/equivalence/check.log 2>&1; \
 	  sh tests/expect_failure.sh check-equivalence 'not equivalent' $$? $(CHECKS)/selftest/equivalence/check.log
+
+# Spare-cell check on copies of the final database, one planted fault each;
+# the first line of a case names the item that must fail
+SPARES_SELFTEST = $(CHECKS)/selftest/spares
+SPARES_CASES = $(sort $(wildcard tests/cases/spares_*.tcl))
+
+check-spares-selftest:
+	@rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST); \
+	status=0; \
+	for case in $(SPARES_CASES); do \
+	    name=$$(basename $$case .tcl); item=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$item" ] || { echo "FAIL selftest check-spares: $$case names no item"; status=1; continue; }; \
+	    CHECK_DATABASE=$(BUILD)/final.odb CHECK_CASE=$$case CHECK_COPY=$(SPARES_SELFTEST)/$$name.odb \
+	      $(call run_layout,tests/plant_case.tcl,$(SPARES_SELFTEST)/$$name.plant.log); \
+	    CHECK_DB=$(SPARES_SELFTEST)/$$name.odb $(call run_layout,scripts/check_spares.tcl,$(SPARES_SELFTEST)/$$name.log); \
+	    result=$$?; grep -E '^(PASS|FAIL)' $(SPARES_SELFTEST)/$$name.log > $(SPARES_SELFTEST)/$$name.items; \
+	    sh tests/expect_failure.sh "check-spares $$name" "$$item" $$result $(SPARES_SELFTEST)/$$name.items || status=1; \
+	    rm -f $(SPARES_SELFTEST)/$$name.odb; \
+	done; exit $$status
+
+# Base-layer checksum of a copy of the final DEF with one fill cell flipped
+BASE_SELFTEST = $(CHECKS)/selftest/base_layers
+
+check-base-selftest:
+	@rm -rf $(BASE_SELFTEST) && mkdir -p $(BASE_SELFTEST)
+	@sed -f tests/cases/base_layers_fill_flipped.sed $(BUILD)/final.def > $(BASE_SELFTEST)/final.def
+	@! cmp -s $(BUILD)/final.def $(BASE_SELFTEST)/final.def || { echo "FAIL selftest base-layers: the case changed nothing"; exit 1; }
+	@python3 scripts/base_layers.py check $(BASE_SELFTEST)/final.def $(BASE_LAYERS_RECORD) $(notdir $(BUILD)) > $(BASE_SELFTEST)/check.log 2>&1; \
+	  sh tests/expect_failure.sh base-layers 'not .*recorded' $$? $(BASE_SELFTEST)/check.log
+	@rm -f $(BASE_SELFTEST)/final.def
+
+# Metal ECO with a patch that asks for more inverters than the islands in
+# reach hold, into a scratch build folder
+METAL_SELFTEST = $(CHECKS)/selftest/metal
+
+check-metal-selftest:
+	@rm -rf $(METAL_SELFTEST) && mkdir -p $(METAL_SELFTEST)
+	@BUILD=$(METAL_SELFTEST) BASE_BUILD=$(BUILD) ECO_PATCH=tests/cases/metal_patch_unreachable.txt \
+	  $(call run_layout,flow/metal_eco.tcl,$(METAL_SELFTEST)/metal_eco.log); \
+	  result=$$?; grep -E '^(PASS|FAIL)' $(METAL_SELFTEST)/metal_eco.log > $(METAL_SELFTEST)/verdict.log; \
+	  sh tests/expect_failure.sh metal-eco 'no free inv spare within' $$result $(METAL_SELFTEST)/verdict.log
