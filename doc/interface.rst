@@ -116,9 +116,42 @@ Address  Name              Type  Bits   Reset        Meaning
 0x00C    PHASE_ORIGIN      RW    19:0   0            lens phase of subpixel 0 of row 0
 0x010    PHASE_STEP        RW    19:0   0            lens phase step per subpixel
 0x014    ROW_STEP          RW    19:0   0            lens phase step per row (slant)
-0x018    STATUS            W1C   0      0            FRAMING_ERROR: a marker was off its column
+0x018    STATUS            W1C   1:0    0            sticky flags of the input side (*Status*)
 0x01C    EYE               RO    15:0   0            last accepted eye word
 =======  ================  ====  =====  ===========  ==================================================
+
+Status
+~~~~~~
+
+STATUS reads {30'd0, INPUT_STALL, FRAMING_ERROR}. Each bit is set by its
+event, stays set until it is cleared, and is cleared by a core reset or by a
+STATUS write with a 1 in its position. Writing 0 leaves a bit as it is.
+
+===  ==============  ==============================================================
+Bit  Name            Set by
+===  ==============  ==============================================================
+0    FRAMING_ERROR   a pixel with ``pix_in_eol`` not exactly on pixel 8C - 1 of its
+                     line, or with ``pix_in_sof`` on a pixel other than the first
+1    INPUT_STALL     every ``clk`` cycle with ``pix_in_valid`` high and
+                     ``pix_in_ready`` low, outside a core reset and the first
+                     cycle after it
+===  ==============  ==============================================================
+
+INPUT_STALL tells whether the source was ever held back. During a core reset
+``pix_in_ready`` is low by design, and in the first cycle after the reset it
+still holds its reset value, so neither counts as a stall. With the edges
+counted as in *Reset timing at the ports*, a cycle is counted by the edge that
+ends it, and the first one that can set INPUT_STALL ends at the sixth edge
+after ``rst_n`` rises.
+
+The core decodes every access in one ``clk`` cycle, the decode cycle. It
+takes a request in the first cycle in which its synchronizer shows the
+request, and decodes it in the next. A write to STATUS clears its bits at the
+end of the decode cycle. A read returns the flags as they stand during the
+decode cycle, which for INPUT_STALL covers every stall up to the cycle
+before. A stall in the decode cycle itself sets INPUT_STALL at the end of
+that cycle, after the read has taken its value, so only the next read
+returns it.
 
 Per color
 ~~~~~~~~~
@@ -193,4 +226,11 @@ APB reset
 access in the first cycle after a        ends with PSLVERR = 1 while the APB side still sees the core
 core reset                               in reset (up to 4 APB cycles after ``rst_n`` rises), then
                                          carried out normally
+STATUS event against a clear of the      the bit stays set, for FRAMING_ERROR and INPUT_STALL alike
+same bit in one decode cycle
+STATUS read against an input stall       a stall in the decode cycle is not seen by that read but
+                                         sets INPUT_STALL for the next one, and a stall in any
+                                         earlier cycle since the last clear is seen
+input stall against a core reset         not counted during the reset or in the first cycle after it,
+                                         and the reset clears INPUT_STALL
 =======================================  ============================================================

@@ -208,12 +208,20 @@ Unit                       Instances  Contents
 ``xtc_kernel_store``       3          four 256x64 SRAMs, pixel reads, kernel writes
 ``xtc_jacobi_iteration``   3K         one iteration, with the residual loop at offset 0
 ``xtc_output``             1          credit FIFO with bypass, output register
-``xtc_registers``          1          configuration, APB handshake core side, register
-                                      write bus to the lanes
+``xtc_registers``          1          configuration, STATUS flags, APB handshake core
+                                      side, register write bus to the lanes
 ``xtc_apb``                1          APB3 slave in the APB clock domain
 wrappers                              ``xtc_sram_256x128``, ``xtc_sram_256x64``,
                                       ``xtc_clock_gate``, ``xtc_synchronizer``
 =========================  =========  ==================================================
+
+The STATUS flags are kept in ``xtc_registers``, which takes ``pix_in_valid``
+from the port and ``pix_in_ready`` from ``xtc_input``. The resets of the two
+units are registered copies of the west trunk, so they mark the same cycles.
+``pix_in_ready`` is still low in the first cycle after a core reset, and
+INPUT_STALL is masked in that cycle by a register of its own that holds the
+core reset delayed by one cycle. The flag and that register are plain
+single-bit registers on the ungated clock.
 
 ITERATIONS is the parameter of the top, accepted from 2 to 5. Throughput does
 not depend on it. Its value is set from the cell count of the first synthesis
@@ -259,7 +267,9 @@ A bank is handed to the next input line as soon as the window has fetched the
 last word of its line, which at C = 480 is about 190 cycles before that line's
 last output pixel. ``pix_in_ready`` is low only while the next input line
 would need a bank whose words are still to be fetched, so lines sent back to
-back never wait.
+back never wait. Every cycle in which the source is held back anyway
+(``pix_in_valid`` high and ``pix_in_ready`` low) sets STATUS.INPUT_STALL,
+except during a core reset and in the first cycle after it.
 
 The read side starts a pixel only when it holds a credit of the output FIFO
 (48 entries). A credit returns when a pixel leaves the FIFO. The credit loop

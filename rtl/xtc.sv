@@ -284,6 +284,8 @@ module xtc #(
     .phase_step         (phase_step),
     .row_step           (row_step),
     .framing_error      (framing_error),
+    .pix_in_valid       (pix_in_valid),
+    .pix_in_ready       (pix_in_ready),
     .eye_current        (eye_current),
     .table_write_valid  (table_write_valid),
     .table_write_color  (table_write_color),

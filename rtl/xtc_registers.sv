@@ -23,6 +23,8 @@ module xtc_registers (
   output logic [19:0] phase_step,
   output logic [19:0] row_step,
   input  logic        framing_error,
+  input  logic        pix_in_valid,
+  input  logic        pix_in_ready,
   input  logic [15:0] eye_current,
   output logic        table_write_valid,
   output logic [1:0]  table_write_color,
@@ -81,6 +83,9 @@ module xtc_registers (
   logic        phase_step_clk;
   logic        row_step_clk;
   logic        framing_error_flag;
+  logic        write_status;
+  logic        reset_delayed;
+  logic        input_stall_flag;
 
   // APB side
   xtc_synchronizer #(
@@ -165,7 +170,7 @@ module xtc_registers (
         end
         WORD_STATUS: begin
           mapped = 1'b1;
-          read_value = {31'd0, framing_error_flag};
+          read_value = {30'd0, input_stall_flag, framing_error_flag};
         end
         WORD_EYE: begin
           mapped = 1'b1;
@@ -249,13 +254,32 @@ module xtc_registers (
   end
 
   // Status
+  assign write_status = decoding && held_write && in_config && word == WORD_STATUS;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       framing_error_flag <= 1'b0;
     end else if (framing_error) begin
       framing_error_flag <= 1'b1;
-    end else if (decoding && held_write && in_config && word == WORD_STATUS && held_data[0]) begin
+    end else if (write_status && held_data[0]) begin
       framing_error_flag <= 1'b0;
+    end
+  end
+
+  // Input stall
+  // pix_in_ready still holds its reset value in the cycle after a core reset,
+  // so a stall is not counted until reset_delayed has fallen as well.
+  always_ff @(posedge clk) begin
+    reset_delayed <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_stall_flag <= 1'b0;
+    end else if (pix_in_valid && !pix_in_ready && !reset_delayed) begin
+      input_stall_flag <= 1'b1;
+    end else if (write_status && held_data[1]) begin
+      input_stall_flag <= 1'b0;
     end
   end
 
