@@ -111,7 +111,7 @@ Configuration
 =======  ================  ====  =====  ===========  ==================================================
 Address  Name              Type  Bits   Reset        Meaning
 =======  ================  ====  =====  ===========  ==================================================
-0x000    ID                RO    31:0   0x58544301   identifies the block
+0x000    ID                RO    31:0   0x58544302   identifies the block and its metal revision
 0x008    COLUMNS           RW    8:0    480          source columns per view, C, 12 to 480
 0x00C    PHASE_ORIGIN      RW    19:0   0            lens phase of subpixel 0 of row 0
 0x010    PHASE_STEP        RW    19:0   0            lens phase step per subpixel
@@ -119,6 +119,10 @@ Address  Name              Type  Bits   Reset        Meaning
 0x018    STATUS            W1C   1:0    0            sticky flags of the input side (*Status*)
 0x01C    EYE               RO    15:0   0            last accepted eye word
 =======  ================  ====  =====  ===========  ==================================================
+
+ID holds "XTC" in ASCII in its upper three bytes. The low byte counts the
+block's metal revisions. It read 0x01 in the first release and reads 0x02
+since the first metal revision, which added STATUS.INPUT_STALL.
 
 Status
 ~~~~~~

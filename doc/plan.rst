@@ -208,7 +208,7 @@ Unit                       Instances  Contents
 ``xtc_kernel_store``       3          four 256x64 SRAMs, pixel reads, kernel writes
 ``xtc_jacobi_iteration``   3K         one iteration, with the residual loop at offset 0
 ``xtc_output``             1          credit FIFO with bypass, output register
-``xtc_registers``          1          configuration, STATUS flags, APB handshake core
+``xtc_registers``          1          configuration, ID, STATUS flags, APB handshake core
                                       side, register write bus to the lanes
 ``xtc_apb``                1          APB3 slave in the APB clock domain
 wrappers                              ``xtc_sram_256x128``, ``xtc_sram_256x64``,
@@ -222,6 +222,9 @@ units are registered copies of the west trunk, so they mark the same cycles.
 INPUT_STALL is masked in that cycle by a register of its own that holds the
 core reset delayed by one cycle. The flag and that register are plain
 single-bit registers on the ungated clock.
+
+The low byte of ID counts the block's metal revisions. It is 0x02 since the
+first metal revision, which added INPUT_STALL.
 
 ITERATIONS is the parameter of the top, accepted from 2 to 5. Throughput does
 not depend on it. Its value is set from the cell count of the first synthesis

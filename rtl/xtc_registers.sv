@@ -36,7 +36,7 @@ module xtc_registers (
   input  logic        commit_accept
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5854_4301;
+  localparam logic [31:0] BLOCK_ID = 32'h5854_4302;
   localparam logic [8:0]  COLUMNS_RESET = 9'd480;
   localparam logic [8:0]  COLUMNS_MIN = 9'd12;
   localparam logic [8:0]  COLUMNS_MAX = 9'd480;
