@@ -201,9 +201,11 @@ check-equivalence:
 	@$(netlist_stamp)
 	@$(call equivalence_check,$(CHECK_RTL),$(EQUIVALENCE_NETLIST),$(CHECKS)/equivalence)
 
+# The planted ID is checked against the synthesized netlist of rtl/.
+check-equivalence-selftest: EQUIVALENCE_HINTS = $(wildcard $(SYNTH_BUILD)/synth_function/stages)
 check-equivalence-selftest:
 	@$(call patched_rtl,tests/cases/equivalence_block_id.patch,$(CHECKS)/selftest/equivalence)
-	@{ $(call equivalence_check,$(CHECKS)/selftest/equivalence/rtl/*.sv,$(EQUIVALENCE_NETLIST),$(CHECKS)/selftest/equivalence); } \
+	@{ $(call equivalence_check,$(CHECKS)/selftest/equivalence/rtl/*.sv,$(FUNCTION_NETLIST),$(CHECKS)/selftest/equivalence); } \
 	  > $(CHECKS)/selftest/equivalence/check.log 2>&1; \
 	  sh tests/expect_failure.sh check-equivalence 'not equivalent' $$? $(CHECKS)/selftest/equivalence/check.log
 
