@@ -1,1 +1,1 @@
-0,/\(FILLER[^ ]*\) + PLACED ( \([0-9]*\) \([0-9]*\) ) N ;/s//\1 + PLACED ( \2 \3 ) FN ;/
+0,/\(FILLERxp5_ASAP7_75t_R + SOURCE DIST + PLACED ( [0-9]* [0-9]* )\) N ;/s//\1 FN ;/
