@@ -57,7 +57,7 @@ BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS)
 
-.PHONY: ci signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
+.PHONY: ci handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells clean FORCE
 all: gds
 
@@ -312,6 +312,14 @@ FORCE:
 
 # Hand-off views
 include flow/handoff.mk
+
+# Hand-off views of metal revision 1 of both revisions, each in its metal
+# build folder's handoff/
+handoff-metal:
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=A handoff-views BUILD=build/xtc_metal SIGNOFF_CONFIG=signoff/xtc_metal.toml || status=1; \
+	$(MAKE) --no-print-directory REVISION=B handoff-views BUILD=build/xtc_revb_metal SIGNOFF_CONFIG=signoff/xtc_revb_metal.toml || status=1; \
+	exit $$status
 
 # Pin tables of the integration notes, generated with the hand-off views
 pin-tables: handoff
