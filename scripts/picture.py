@@ -2,7 +2,7 @@
 #
 # Run as: klayout -zz -r scripts/picture.py -rd platform=DIR -rd def=FILE -rd png=FILE
 # Draws each placed cell as a box coloured by kind, the SRAMs, and the pins
-# with a label for each group. Wires, fill and taps are left out, so that the
+# with a label for each group, and frames the spare islands. Wires, fill and taps are left out, so that the
 # placement stays readable.
 
 import glob
@@ -32,6 +32,7 @@ lefdef.produce_lef_pins = False
 lefdef.pins_suffix = ".PIN"
 lefdef.produce_labels = False
 lefdef.produce_net_names = True
+lefdef.produce_inst_names = True
 
 design = db.Layout()
 design.read(getattr(sys.modules[__name__], "def"), options)
@@ -60,13 +61,21 @@ picture = db.Layout()
 picture.dbu = design.dbu
 canvas = picture.create_cell(top.name)
 layers = {name: picture.layer(number, 0, name) for number, name in
-          enumerate(["die", "logic", "buffer", "register", "sram", "pin", "label"], 1)}
+          enumerate(["die", "logic", "buffer", "register", "sram", "spare", "pin", "label"], 1)}
 
+# Spare islands are framed a little larger than the cells they hold.
+islands = {}
 for instance in top.each_inst():
     cell = design.cell(instance.cell_index)
     which = kind(cell.name)
     if which:
-        canvas.shapes(layers[which]).insert(sizes[cell.name].transformed(instance.trans))
+        box = sizes[cell.name].transformed(instance.trans)
+        canvas.shapes(layers[which]).insert(box)
+        match = re.match(r"spare_([a-z0-9]+)_", str(instance.property(1) or ""))
+        if match:
+            islands[match.group(1)] = islands.get(match.group(1), db.Box()) + box
+for box in islands.values():
+    canvas.shapes(layers["spare"]).insert(box.enlarged(int(2.5 / design.dbu)))
 
 # Pins, grown to be seen, and one label for each group of ports
 def port_group(name):
@@ -113,12 +122,12 @@ for group, box in groups.items():
         label(group, centre.x, die.bottom - 7 * um)
     else:
         label(group, box.left, die.bottom - 7 * um)
-label("registers and clock gates green, logic blue, clock buffers orange, SRAMs outlined, pins red",
+label("registers and clock gates green, logic blue, clock buffers orange, SRAMs outlined, spare islands magenta, pins red",
       die.left, die.bottom - 14 * um)
 
 # Drawing
 colours = {"die": 0x808080, "logic": 0x4a90d9, "buffer": 0xe8a33d, "register": 0x2e8b57,
-           "sram": 0xb0b0b0, "pin": 0xd62728, "label": 0x000000}
+           "sram": 0xb0b0b0, "spare": 0xd01fd0, "pin": 0xd62728, "label": 0x000000}
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-color", "#000000")
@@ -133,8 +142,8 @@ for name, layer in layers.items():
     node.source = "%d/0@%d" % (picture.get_info(layer).layer, index + 1)
     node.fill_color = colours[name]
     node.frame_color = colours[name]
-    node.dither_pattern = 1 if name in ("die", "sram") else 0
-    node.width = 1
+    node.dither_pattern = 1 if name in ("die", "sram", "spare") else 0
+    node.width = 2 if name == "spare" else 1
     view.insert_layer(view.end_layers(), node)
 frame = db.Box(die.left - 28 * um, die.bottom - 18 * um, die.right + 28 * um, die.top + 12 * um)
 view.zoom_box(db.DBox(frame.left * design.dbu, frame.bottom * design.dbu, frame.right * design.dbu, frame.top * design.dbu))
