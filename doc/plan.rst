@@ -385,7 +385,8 @@ cycles). ``apb_rst_n`` must be low for at least 4 ``apb_clk`` cycles and 16
 Modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are
 1 and the tester drives ``clk`` and ``apb_clk`` at 100 MHz. Scan is full, in
 16 chains stitched by placement, with ``scan_in[i]`` and ``scan_out[i]`` at
-the ends of chain i. No chain crosses a clock domain or ends on a
+the ends of chain i: chains 0 to 14 on ``clk`` (1,479 or 1,480 flip-flops
+each, spare flip-flops included) and chain 15 on ``apb_clk`` (88). No chain crosses a clock domain or ends on a
 synchronizer's first stage. Every clock gate is an ``xtc_clock_gate`` around
 an ASAP7 ICG with ``scan_en`` on its test enable. The RTL declares the scan
 ports and ties ``scan_out`` low. Gating is by pipeline valid, by window
@@ -445,6 +446,40 @@ a fixed order.
 Clock tree. ``clk`` enters at the middle of the north edge. SRAM clock pins are
 taken off the tree while it is built and hung on the register tree afterwards,
 so that the SRAMs and their registers are clocked alike.
+
+Spare cells. From release 1.2 the base layers hold 24 islands of spare cells
+for changes of the function that are laid out on metal only. Each island has
+four scan flip-flops, two each of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2,
+OR2x2, AO21x1 and AOI22x1, one OAI21x1, one XOR2x2 (all LVT) and a TIELOx1
+that ties every input low. Outputs stay open. That is 552 cells and 77 um2,
+or 0.12 points of utilization. The islands are placed as fixed cells after
+the SRAMs and before global placement, so that the logic settles round them.
+Each lane has six. Along the line buffers, one sits in the middle of the
+cells south of them and one half way up each of the two wide channels
+between them. Along the kernel SRAMs, one sits in each of their two wide
+channels, 12 um below their top, and one north of them, 70% of the way to
+the north edge and half way between the line buffers and the next lane. Each
+strip has three, on its centre line: one level with the pixel pins of its
+edge and one half way to each end. The west one by the pins lies within 5 um
+of the input unit's ``pix_in_ready`` and registered valid, whose outputs
+are weak and cannot carry a long branch. With these sites no logic cell lies
+more than 50 um from an island in either revision. Spare cells carry names
+``spare_<island>_<kind><n>`` and are under dont_touch, so that repair leaves
+them alone. The flip-flops are clocked straight from ``clk``, so they become
+sinks of the ungated register tree, and scan stitching puts them into the
+chains by location. The 96 spare flip-flops make the 15 core chains 1,479 or
+1,480 long (22,195 flip-flops) beside the APB chain of 88.
+
+Metal revisions. A metal revision is a gate-level patch on the base's final
+layout. Each gate of the patch takes the nearest free spare cell of its kind
+to the logic that it joins, within 60 um, the cell leaves its tie net, and a
+spare flip-flop that the patch takes is renamed to the register that
+synthesis of the new RTL gives, so that equivalence pairs it. Only the nets
+whose pins change are routed again, on M2 to M5, and every other net is held,
+so the changed masks are M1 to M5 and V1 to V4 at most. No cell is added,
+moved, resized or removed, fill included, and a checksum of the placed cells
+proves it against the base. Metal revision 1 (release 1.3) is the ID
+0x58544302 and STATUS.INPUT_STALL, in 10 gates and 2 flip-flops.
 
 Closure. Every routed stage is timed on an extraction of its DEF that equals
 sign-off's, with each gate input timed alone as sign-off times it. After
