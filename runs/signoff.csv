@@ -1,29 +1,29 @@
 name,figure,value
 xtc,bench_pixels_per_cycle,1
-xtc,cell_area_um2,17131.8
+xtc,cell_area_um2,17334.6
 xtc,core_area_um2,68024.4
 xtc,die_area_um2,68024.4
 xtc,excepted_endpoints,340
 xtc,exceptions,10
-xtc,hold_slack_ns,0.007987
+xtc,hold_slack_ns,0.008132
 xtc,max_delays_ns,0.6779
 xtc,period_ns,0.6779
-xtc,power_mw,227.121
-xtc,setup_slack_ns,0.02062
+xtc,power_mw,227.212
+xtc,setup_slack_ns,0.017201
 xtc,synth_cells,84748
-xtc,timed_endpoints,93052
-xtc,wire_length_um,766280
+xtc,timed_endpoints,93244
+xtc,wire_length_um,761666
 xtc_revb,bench_pixels_per_cycle,1
-xtc_revb,cell_area_um2,16992.6
+xtc_revb,cell_area_um2,17277.8
 xtc_revb,core_area_um2,61411
 xtc_revb,die_area_um2,61411
 xtc_revb,excepted_endpoints,340
 xtc_revb,exceptions,10
-xtc_revb,hold_slack_ns,0.009532
+xtc_revb,hold_slack_ns,0.008558
 xtc_revb,max_delays_ns,0.6779
 xtc_revb,period_ns,0.6779
-xtc_revb,power_mw,227.229
-xtc_revb,setup_slack_ns,0.021703
+xtc_revb,power_mw,227.159
+xtc_revb,setup_slack_ns,0.004475
 xtc_revb,synth_cells,84748
-xtc_revb,timed_endpoints,93052
-xtc_revb,wire_length_um,813590
+xtc_revb,timed_endpoints,93244
+xtc_revb,wire_length_um,830325

@@ -66,15 +66,17 @@ reason = "the scan flops are swapped in and stitched by location in layout; the 
 
 
 # Metal revision 1 against its base: the base layers, placement, clock tree,
-# ports and pins of the release 1.2 layout that make rebuilds, with only the
-# metal and via layers that the patch's routing changes. The two spare flops
-# that the patch takes are renamed to the registers of the new RTL, so that
-# the equiv check pairs them.
+# ports and pins of the release 1.2 layout that make rebuilds. The layers
+# named here are held as well: the patch's nets are routed on M2 to M5, so
+# M6, M7 and the vias between them stay as the base has them, while M1 to
+# M5 and V1 to V4 change. The two spare flops that the patch takes are
+# renamed to the registers of the new RTL, so that the equiv check pairs
+# them; placement and the clock tree see each as a spare flop removed.
 [frozen]
 start = "$build/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-except = ["registers.input_stall_flag*", "registers.reset_delayed*"]
+layers = ["M6", "M7", "V5", "V6"]
+except = ["spare_*_flop*", "registers.input_stall_flag*", "registers.reset_delayed*"]
 reason = "spare flops taken by the metal patch carry the names that synthesis of the new RTL gives its two registers; instance names are on no mask"
 
 # Supply feed points
