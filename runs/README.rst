@@ -208,3 +208,39 @@ file named in the last column.
      - 102,278 placed
      - 42,593 placed
      - 2026-12-23-release-1.1.rst
+   * - spares-0 B
+     - 2
+     - revision B with spare islands, to final; post-route ECO locked every
+       cell before its setup repair
+     - -65.4 (29 ends)
+     - -489.5
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 105,447 placed
+     - \-
+     - 2026-12-23-release-1.2.rst
+   * - release-1.2 A
+     - 2
+     - revision A with 24 spare islands, clean checkout, SIGNOFF PASS with
+       release bars
+     - +17.3 (sign-off +17.2)
+     - 0
+     - +8.1 (sign-off FF +8.1)
+     - 0
+     - 0
+     - 105,400 placed
+     - 17,335 (cells)
+     - 2026-12-23-release-1.2.rst
+   * - release-1.2 B
+     - 2
+     - revision B with 24 spare islands, clean checkout, SIGNOFF PASS with
+       release bars after the figures were recorded
+     - +4.4 (sign-off +4.5)
+     - 0
+     - +8.6 (sign-off FF +8.6)
+     - 0
+     - 0
+     - 105,390 placed
+     - 17,278 (cells)
+     - 2026-12-23-release-1.2.rst
