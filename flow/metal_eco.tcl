@@ -159,12 +159,18 @@ proc nearest_spare {kind x y} {
     return [list $best $distance]
 }
 
-# Nets whose pins change, to be routed again
+# Nets whose pins change. A net that loses a pin is routed anew, since its
+# old wire still reaches that pin; one that only gains pins keeps its wire
+# and gets a branch, so that its upper layers stay as they are.
 set touched {}
-proc touch {net} {
-    global touched
+set lost {}
+proc touch {net {how gains}} {
+    global touched lost
     if {$net ne "NULL"} {
         dict set touched [$net getName] $net
+        if {$how eq "loses"} {
+            dict set lost [$net getName] 1
+        }
     }
 }
 
@@ -174,7 +180,7 @@ proc untie {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [string match spare_*_low [$net getName]]} {
-            touch $net
+            touch $net loses
             $net setDoNotTouch 0
             $iterm disconnect
         }
@@ -283,7 +289,7 @@ while {[llength $pending]} {
             if {[string match @* $reference]} {
                 # The gate's output takes over a pin of the base.
                 set target [find_iterm [string range $reference 1 end]]
-                touch [$target getNet]
+                touch [$target getNet] loses
                 $target disconnect
                 set net [odb::dbNet_create $block $name]
                 if {$net eq "NULL"} {
@@ -327,6 +333,7 @@ while {[llength $pending]} {
         }
         if {$kind eq "flop"} {
             $inst rename $name
+            set inst_named($name) $inst
         }
         set taken($name) $inst
         lappend used_report [format "%-4s %-22s %-38s %5.1f um  %s" $kind $spare_name $name $distance $island]
@@ -343,15 +350,31 @@ foreach {name inst} [array get taken] {
 lappend summary [timing_summary "patched, new wires without parasitics"]
 
 # Hold mending with spare buffers at the fast corner
-# A failing endpoint gets the nearest free spare buffer in front of its pin,
-# as long as its slack gains; its wires are not yet known, so this repeats
-# on the extracted layout when needed.
+# An end on a touched net with less than the margin gets the nearest free
+# spare buffer in front of its pin. The new wires are not known yet. Paths
+# from an input port need 8 ps more, because this timer reads their hold up
+# to 5.4 ps better than sign-off does: on revision A, pix_in_valid to the
+# INPUT_STALL flag read +7.7 ps here and +2.3 ps at sign-off.
+set port_allowance 8
 set mended 0
 for {set round 0} {$round < 16} {incr round} {
     set iterm NULL
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin] {
+    set ends {}
+    dict for {name net} $touched {
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                lappend ends [get_pins [$load getName /]]
+            }
+        }
+    }
+    foreach path [find_timing_paths -path_delay min -to $ends -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max [expr {$hold_margin + $port_allowance}]] {
         set pin_name [get_full_name [get_property $path endpoint]]
         if {![string match */* $pin_name]} {
+            continue
+        }
+        set needed [expr {[string match */* [get_full_name [get_property $path startpoint]]] ? $hold_margin : $hold_margin + $port_allowance}]
+        if {[get_property $path slack] >= $needed} {
             continue
         }
         set candidate [find_iterm [string map {\\ {}} $pin_name]]
@@ -370,14 +393,18 @@ for {set round 0} {$round < 16} {incr round} {
         break
     }
     set net [$iterm getNet]
+    set end [$iterm getInst]
+    set held_end [$end isDoNotTouch]
+    $end setDoNotTouch 0
     untie $buffer
-    $buffer setDoNotTouch 1
     set delayed [odb::dbNet_create $block eco_hold_$mended]
     $iterm disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $delayed
     $iterm connect $delayed
-    touch $net
+    $buffer setDoNotTouch 1
+    $end setDoNotTouch $held_end
+    touch $net loses
     touch $delayed
     lappend used_report [format "%-4s %-22s %-38s %5.1f um  hold at %s" buf [$buffer getName] eco_hold_$mended $distance $pin_name]
     incr mended
@@ -391,7 +418,7 @@ foreach net [$block getNets] {
         continue
     }
     if {[dict exists $touched [$net getName]]} {
-        if {[$net getWire] ne "NULL"} {
+        if {[dict exists $lost [$net getName]] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         $net setDoNotTouch 0
@@ -401,9 +428,32 @@ foreach net [$block getNets] {
     }
 }
 lappend summary "nets routed again [dict size $touched], held [expr {$held}]"
-# Every other net is held, so this bounds the changed masks alone.
+# Layers of a net's wire
+proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set found {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            dict set found [[$decoder getLayer] getName] 1
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            dict set found [[[$decoder getTechVia] getTopLayer] getName] 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# Every other net is held, so this bounds the changed masks alone. A net
+# that keeps a wire above M5 is left free, since the router would route it
+# anew to meet the bound and so change its upper layers.
+set bounded {}
+dict for {name net} $touched {
+    if {[$net getWire] eq "NULL" || ![llength [lsearch -all -inline -regexp [wire_layers [$net getWire]] {^M[6-9]$}]]} {
+        lappend bounded $name
+    }
+}
 source tools/net_layers.tcl
-route_nets_on_layers [dict keys $touched] M2-M5
+route_nets_on_layers $bounded M2-M5
 global_route -end_incremental -congestion_report_file $reports/metal_eco_congestion.rpt
 detailed_route -output_drc $reports/metal_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
