@@ -27,3 +27,31 @@ xtc_revb,setup_slack_ns,0.004475
 xtc_revb,synth_cells,84748
 xtc_revb,timed_endpoints,93244
 xtc_revb,wire_length_um,830325
+xtc_metal,bench_pixels_per_cycle,1
+xtc_metal,cell_area_um2,17334.6
+xtc_metal,core_area_um2,68024.4
+xtc_metal,die_area_um2,68024.4
+xtc_metal,excepted_endpoints,340
+xtc_metal,exceptions,10
+xtc_metal,hold_slack_ns,0.007492
+xtc_metal,max_delays_ns,0.6779
+xtc_metal,period_ns,0.6779
+xtc_metal,power_mw,227.212
+xtc_metal,setup_slack_ns,0.017201
+xtc_metal,synth_cells,86138
+xtc_metal,timed_endpoints,93248
+xtc_metal,wire_length_um,762061
+xtc_revb_metal,bench_pixels_per_cycle,1
+xtc_revb_metal,cell_area_um2,17277.8
+xtc_revb_metal,core_area_um2,61411
+xtc_revb_metal,die_area_um2,61411
+xtc_revb_metal,excepted_endpoints,340
+xtc_revb_metal,exceptions,10
+xtc_revb_metal,hold_slack_ns,0.008558
+xtc_revb_metal,max_delays_ns,0.6779
+xtc_revb_metal,period_ns,0.6779
+xtc_revb_metal,power_mw,227.159
+xtc_revb_metal,setup_slack_ns,0.004475
+xtc_revb_metal,synth_cells,86138
+xtc_revb_metal,timed_endpoints,93248
+xtc_revb_metal,wire_length_um,830530
