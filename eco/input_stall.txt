@@ -1,7 +1,8 @@
 # Metal revision 1: ID 0x58544302 and STATUS.INPUT_STALL, on spare cells
 #
 # One gate a line: KIND NAME PIN=NET. NET is a net of the base layout, named
-# as synthesis named it, an INSTANCE/PIN of the base, or a new net (eco_*).
+# as synthesis named it, port:NAME (behind the input's port buffer), an
+# INSTANCE/PIN of the base, or a new net (eco_*).
 # @INSTANCE/PIN on an output takes that pin over from its net. A flop's NAME
 # is the register of the new RTL that it becomes.
 
@@ -9,12 +10,12 @@
 # (_025250_, the inverted QN of reset_registers).
 flop registers.reset_delayed$_DFF_P_ D=_025250_ QN=eco_reset_delayed_n
 
-# INPUT_STALL: set by pix_in_valid and not pix_in_ready (_022150_, QN of
+# INPUT_STALL: set by pix_in_valid (behind its port buffer) and not pix_in_ready (_022150_, QN of
 # the input unit's pix_in_ready register) outside the first cycle after a
 # core reset; kept unless a STATUS write (_025312_: a decoded write to the
 # configuration space; _025693_: word 6) carries bit 1 (_024949_:
 # held_data[1]); cleared in a core reset (_021953_: QN of reset_registers).
-and  eco_stall_seen   A=pix_in_valid B=_022150_ Y=eco_stall_seen
+and  eco_stall_seen   A=port:pix_in_valid B=_022150_ Y=eco_stall_seen
 and  eco_status_write A=_025312_ B=_025693_ Y=eco_status_write
 aoi  eco_stall_kept   A1=eco_status_write A2=_024949_ B1=eco_stall_flag_n B2=eco_stall_flag_n Y=eco_stall_kept
 ao   eco_stall_any    A1=eco_stall_seen A2=eco_reset_delayed_n B=eco_stall_kept Y=eco_stall_any

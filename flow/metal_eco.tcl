@@ -85,9 +85,21 @@ proc find_iterm {reference} {
     return $iterm
 }
 
-# Net of the base by name
+# Net of the base by name. port:NAME is the net behind the input port's
+# buffer, since sign-off fails a port that meets logic without one.
 proc find_net {name} {
     global block
+    if {[regexp {^port:(.+)$} $name -> port]} {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            fail "the patch names port $port, which the layout lacks"
+        }
+        set loads [lsearch -all -inline -not [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }] NULL]
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+            fail "port $port does not feed exactly one buffer"
+        }
+        return [[[lindex $loads 0] findITerm Y] getNet]
+    }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         fail "the patch names net $name, which the layout lacks"
@@ -189,8 +201,9 @@ proc untie {inst} {
 
 # Patch
 # One gate a line: KIND NAME PIN=NET ..., where NET is a net of the base,
-# INSTANCE/PIN (the net on that pin of the base), @INSTANCE/PIN on an
-# output (the gate takes that pin over from its net) or a new net, eco_*. A flop's NAME is the
+# port:NAME (behind that input's buffer), INSTANCE/PIN (the net on that pin
+# of the base), @INSTANCE/PIN on an output (the gate takes that pin over
+# from its net) or a new net, eco_*. A flop's NAME is the
 # register that it becomes, and its QN keeps its scan chain net.
 set gates {}
 set file [open $patch_file]
