@@ -8,8 +8,9 @@ the fix now in the specification (or the reason for none), and the test or
 run that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
 from the second. Row 18 was found while the specification was written. Rows
 19 to 24 were found by reading revision A's repository and results,
-rows 25 to 28 by the review of the revision B plan, and rows 29 to 33 by
-reading release 1.0's hand-off views and run records.
+rows 25 to 28 by the review of the revision B plan, rows 29 to 33 by
+reading release 1.0's hand-off views and run records, and rows 34 to 38 by
+the review of the plan for spare cells and the metal-only change.
 
 The Status column says whether the covering test or run exists and passes at
 the commit that the README names. The bench runs are those of the sign-off
@@ -382,3 +383,65 @@ runs are recorded in runs/.
        hold paths at FF of each revision, with what limits each.
      - runs/2026-12-23-release-1.1.rst
      - passes
+
+   * - 34
+     - Once rtl/ carries the new function, a base rebuilt from rtl/ is not
+       release 1.2's, and a bench run on it fails on the ID.
+     - high
+     - The base is synthesized from rtl/ with the changed files taken from
+       eco/base (release 1.2's text), which gives release 1.2's netlist byte
+       for byte. ``make base-check`` fails unless the rebuilt base and its
+       metal revision match the checksums that release 1.2 recorded. Only
+       the metal revision is signed off in release 1.3, with the new bench.
+     - ``make base-check`` in CI and in release 1.3's run, its planted case
+       ``base_layers_fill_flipped``, and a base laid out from rtl/ itself,
+       which the check failed (runs/2026-12-23-release-1.3.rst).
+     - passes (both bases and metal revisions match; the base laid out from rtl/ failed)
+
+   * - 35
+     - Equivalence cannot pair spare flip-flops with the reference's
+       registers: release 1.2 adds 96 registers that synthesis lacks, and in
+       1.3 the new registers carry RTL names in the reference but ``spare_``
+       names in the layout.
+     - high
+     - The metal stage renames each spare flip-flop that it takes to the
+       register name that synthesis of the new RTL gives, excepted in the
+       frozen table with its reason. The 96 unread spare flip-flops of
+       release 1.2 were accepted by both checks as they are.
+     - The equiv and rtl checks of releases 1.2 and 1.3, and the own
+       equivalence check of both metal netlists.
+     - passes (equiv and rtl of releases 1.2 and 1.3 in both revisions)
+
+   * - 36
+     - INPUT_STALL would be set in the first cycle after every core reset in
+       traffic, since ``pix_in_ready`` still holds its reset value.
+     - medium
+     - The set excludes the core reset and the first cycle after it, by a
+       register that holds the reset delayed by one cycle.
+     - Bench run ``input_stall`` (valid held from inside a core reset until
+       a pixel is accepted, then STATUS read as 0).
+     - passes
+
+   * - 37
+     - 96 spare flip-flops lengthen the scan chains, so scan targets and the
+       shift simulation written for the old lengths would fail.
+     - medium
+     - The chains are stitched by location with the spare flip-flops, 15 of
+       1,479 or 1,480 and the APB chain of 88, and the scan checks take
+       their lengths from the netlist. The plan's figure of 16 chains of 262
+       assumed 4,096 flip-flops; the block has 22,283.
+     - The floorplan check's chains item and the scan shift check of
+       releases 1.2 and 1.3.
+     - passes (15 chains of 1,479 or 1,480 and one of 88 in both revisions)
+
+   * - 38
+     - A branch of 30 to 60 um on a weak port register costs 38 to 72 ps
+       against about 21 ps of slack.
+     - medium
+     - An island sits level with the pixel input pins, within 5 um of the
+       input unit's ``pix_in_ready`` and registered valid, and the metal
+       stage reports the slack of every path from the register and the port
+       that the patch taps, before and after.
+     - Release 1.3's record of those paths, and the ports item of the spare
+       check.
+     - passes (the tap costs 9.4 ps (A) and 15.6 ps (B) on the ``pix_in_ready`` port path, which keeps 160.8 and 148.7 ps; the flag has 182.8 and 145.4 ps of setup)

@@ -6,8 +6,8 @@ eye-tracking processor (north) and the frame-buffer controller (south). The
 block comes in two revisions from one netlist. Revision A fits the current
 chip floorplan. Revision B fits the next one, in which the frame-buffer
 controller takes a strip along this block's south edge. Ports and registers
-are described in *Savusavu-XTC interface*. Figures come from the sign-off runs
-that the README names.
+are described in *Savusavu-XTC interface*. Figures come from the release 1.3
+sign-off and hand-off runs that the README names.
 
 Outline
 -------
@@ -94,8 +94,8 @@ period, so the chip needs no constraint between them.
 ==================================  ===========  ===========
 Mean insertion delay at SS          Revision A   Revision B
 ==================================  ===========  ===========
-``clk``                             280 ps       249 ps
-``apb_clk``                         77 ps        56 ps
+``clk``                             271 ps       239 ps
+``apb_clk``                         91 ps        69 ps
 ==================================  ===========  ===========
 
 Resets
@@ -121,8 +121,8 @@ share of the drop, and the chip's own share must be added to it.
 ========================  ===================  ===================
 Figure (typical corner)   Revision A           Revision B
 ========================  ===================  ===================
-power on the workload     227.4 mW             227.6 mW
-static drop, worst rail   1.29% (9.1 mV)       1.42% (9.9 mV)
+power on the workload     227.2 mW             227.2 mW
+static drop, worst rail   1.20% (8.4 mV)       1.41% (9.8 mV)
 ========================  ===================  ===================
 
 Of the power, 194.4 mW is the SRAMs'. That is their Liberty power on the
@@ -153,8 +153,10 @@ this protocol.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions into
-``build/xtc/handoff`` and ``build/xtc_revb/handoff``, and reads each back.
+``make handoff-metal`` writes the views of both revisions of release 1.3
+into ``build/xtc_metal/handoff`` and ``build/xtc_revb_metal/handoff``, and
+reads each back (``make handoff`` does the same for the base layouts of
+release 1.2).
 
 ======================  ==================================================
 View                    Contents
@@ -196,13 +198,42 @@ in each model must be at most the period of the model's mode.
 ====================================  ===========  ===========
 Minimum period in the models          Revision A   Revision B
 ====================================  ===========  ===========
-``clk`` at SS                         657.4 ps     656.3 ps
-``clk`` at FF                         459.5 ps     458.7 ps
-``apb_clk`` at SS                     495.9 ps     524.1 ps
-``apb_clk`` at FF                     254.4 ps     266.1 ps
+``clk`` at SS                         660.6 ps     673.5 ps
+``clk`` at FF                         459.5 ps     458.5 ps
+``apb_clk`` at SS                     455.2 ps     452.7 ps
+``apb_clk`` at FF                     229.3 ps     234.6 ps
 ====================================  ===========  ===========
 
 The shift models give the same figures as the functional ones.
+
+Releases and metal revisions
+----------------------------
+
+Release 1.2 added 24 islands of spare cells to the base layers, so its base
+layers differ from release 1.1's. Its ports, pins, outline and function are
+release 1.1's. Release 1.3 is metal revision 1 on release 1.2's base layers.
+It changes the function as *Savusavu-XTC interface* describes: ID reads
+0x58544302, whose low byte counts the metal revisions, and STATUS gains
+INPUT_STALL in bit 1. The ports, pins, outline, timing budgets and power pins
+stay as they are.
+
+=======================  ===================================================
+Item                     Metal revision 1
+=======================  ===================================================
+ID                       0x58544302
+base layers              release 1.2's, equal by checksum
+changed masks            M1 to M5 and V1 to V4
+unchanged masks          every base layer, M6, M7, V5 and V6
+views                    ``build/xtc_metal/handoff`` and
+                         ``build/xtc_revb_metal/handoff`` (``make
+                         handoff-metal``)
+=======================  ===================================================
+
+The LEF of a metal revision is that of its base, since the abstract depends
+on the outline, the pins and the obstructions alone. The Liberty views,
+netlist, SPEF and GDS change with the revision and must be taken together.
+Of the 24 islands, the spare cells that metal revision 1 leaves free are
+listed in its run record.
 
 What integration must honour
 ----------------------------

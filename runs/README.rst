@@ -244,3 +244,39 @@ file named in the last column.
      - 105,390 placed
      - 17,278 (cells)
      - 2026-12-23-release-1.2.rst
+   * - release-1.3 A, first
+     - 2
+     - metal revision 1 of revision A, release bars: electrical failed
+       (``pix_in_valid`` met the patch's logic ahead of its port buffer)
+     - +17.3 (sign-off +17.2)
+     - 0
+     - +8.1 (sign-off FF +7.5)
+     - 0
+     - 0
+     - 105,400 placed
+     - 17,335 (cells)
+     - 2026-12-23-release-1.3.rst
+   * - release-1.3 A
+     - 2
+     - metal revision 1 of revision A, clean checkout, SIGNOFF PASS with
+       release bars
+     - +17.3 (sign-off +17.2)
+     - 0
+     - +8.1 (sign-off FF +7.5)
+     - 0
+     - 0
+     - 105,400 placed
+     - 17,335 (cells)
+     - 2026-12-23-release-1.3.rst
+   * - release-1.3 B
+     - 2
+     - metal revision 1 of revision B, clean checkout, SIGNOFF PASS with
+       release bars
+     - +4.4 (sign-off +4.5)
+     - 0
+     - +8.6 (sign-off FF +8.6)
+     - 0
+     - 0
+     - 105,390 placed
+     - 17,278 (cells)
+     - 2026-12-23-release-1.3.rst
