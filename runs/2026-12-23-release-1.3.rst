@@ -66,6 +66,12 @@ against synthesis of rtl/, and the rtl check compared it with rtl/, with the
 930 compare points (of 69,237 in A and 69,247 in B) resting on random
 cycles, as before.
 
+``make handoff-metal`` then wrote every view of both metal revisions and
+read each back (10 checks each, ``handoff checks: 10 passed, 0 failed``), and
+``check-handoff-selftest`` on each metal build caught its 21 planted cases.
+The models' ``clk`` minimum period at SS is 660.6 ps (A) and 673.5 ps (B),
+as for release 1.2. The LEF is release 1.2's but for its header.
+
 Base layers
 -----------
 
