@@ -38,6 +38,20 @@ the flag's D when sign-off read that port path at +2.3 ps where the flow's
 timer read +7.7 ps; the stage now asks 8 ps more of paths from input ports,
 and behind the port buffer no spare buffer is needed.
 
+Before the release, a frozen check of revision A's first metal build
+(``--only frozen,equiv``) failed with the layers that the patch changes
+named under ``layers``:
+
+.. code-block:: text
+
+   fail placement: 2 changes: spare_west0_flop1 (removed), spare_west0_flop3 (removed)
+   fail layer/M1: 26 changes: _021953_ (VIA12 new at 5.751 10.989), ...
+
+The check holds the layers that it names, so the tables now name M6, M7, V5
+and V6, and except the taken spare flops by their spare names, which
+placement and the clock tree count as removed. The equiv check passed in
+that run.
+
 Verdicts
 --------
 

@@ -244,6 +244,18 @@ file named in the last column.
      - 105,390 placed
      - 17,278 (cells)
      - 2026-12-23-release-1.2.rst
+   * - metal-frozen-0 A
+     - 2
+     - frozen and equiv checks of revision A's first metal build: frozen
+       failed (changed layers named as held, renamed flops as removed)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 105,400 placed
+     - \-
+     - 2026-12-23-release-1.3.rst
    * - release-1.3 A, first
      - 2
      - metal revision 1 of revision A, release bars: electrical failed
