@@ -10,11 +10,12 @@
 # (_025250_, the inverted QN of reset_registers).
 flop registers.reset_delayed$_DFF_P_ D=_025250_ QN=eco_reset_delayed_n
 
-# INPUT_STALL: set by pix_in_valid (behind its port buffer) and not pix_in_ready (_022150_, QN of
-# the input unit's pix_in_ready register) outside the first cycle after a
-# core reset; kept unless a STATUS write (_025312_: a decoded write to the
-# configuration space; _025693_: word 6) carries bit 1 (_024949_:
-# held_data[1]); cleared in a core reset (_021953_: QN of reset_registers).
+# INPUT_STALL: set by pix_in_valid (behind its port buffer) and not
+# pix_in_ready (_022150_, QN of the input unit's pix_in_ready register)
+# outside the first cycle after a core reset; kept unless a STATUS write
+# (_025312_: a decoded write to the configuration space; _025693_: word 6)
+# carries bit 1 (_024949_: held_data[1]); cleared in a core reset
+# (_021953_: QN of reset_registers).
 and  eco_stall_seen   A=port:pix_in_valid B=_022150_ Y=eco_stall_seen
 and  eco_status_write A=_025312_ B=_025693_ Y=eco_status_write
 aoi  eco_stall_kept   A1=eco_status_write A2=_024949_ B1=eco_stall_flag_n B2=eco_stall_flag_n Y=eco_stall_kept

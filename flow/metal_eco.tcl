@@ -2,13 +2,13 @@
 #
 # Applies a gate-level patch (ECO_PATCH) to the final database of the base
 # build (BASE_BUILD) and writes the changed layout as the final views of its
-# own build folder. Each gate of
-# the patch takes the nearest free spare cell of its kind to the logic that
-# it joins, and each flop is renamed to the register that synthesis of the
-# new RTL gives. Hold is then mended with spare buffers. Only the nets whose
-# pins changed are routed again, and every other net is held under
-# dont_touch, so that the router leaves its wires. No cell is added, moved,
-# resized or removed, fill included; the stage fails otherwise.
+# own build folder. Each gate of the patch takes the nearest free spare cell
+# of its kind to the logic that it joins, and each flop is renamed to the
+# register that synthesis of the new RTL gives. Hold is then mended with
+# spare buffers. Only the nets whose pins changed are routed again, and
+# every other net is held under dont_touch, so that the router leaves its
+# wires. No cell is added, moved, resized or removed, fill included; the
+# stage fails otherwise.
 
 source flow/settings.tcl
 set ::clock_tree_built 1
