@@ -57,7 +57,7 @@ BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS)
 
-.PHONY: ci handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
+.PHONY: ci check-spares-metal handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells clean FORCE
 all: gds
 
@@ -209,6 +209,7 @@ signoff-metal-revision: metal $(FUNCTION_NETLIST)
 	    --out build/signoff/$(notdir $(METAL_BUILD)); \
 	status=$$?; \
 	$(MAKE) --no-print-directory base-check || status=1; \
+	$(MAKE) --no-print-directory check-spares-metal || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS=$(METAL_BUILD)/checks SCAN_NETLIST=$(METAL_BUILD)/final.v \
 	    EQUIVALENCE_NETLIST=$(METAL_BUILD)/final.v EQUIVALENCE_HINTS=$(SYNTH_BUILD)/synth_function/stages || status=1; \
 	python3 scripts/flow_gate.py $(METAL_BUILD) signoff/pending || status=1; \
@@ -245,6 +246,15 @@ check: $(BUILD)/detail_place.odb $(BUILD)/final.odb scripts/check_floorplan.tcl 
 	grep -E '^(PASS|FAIL)' $(BUILD)/check_spares.log || { tail -5 $(BUILD)/check_spares.log; status=1; }; \
 	exit $$status
 
+# Spare-cell check on the metal revision, with the spares that its patch
+# took as the metal stage reports them
+check-spares-metal: $(METAL_BUILD)/final.odb scripts/check_spares.tcl
+	@CHECK_DB=$(METAL_BUILD)/final.odb CHECK_TAKEN=$(METAL_BUILD)/reports/metal_eco.txt \
+	  $(call run_layout,scripts/check_spares.tcl,$(METAL_BUILD)/check_spares.log); \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(METAL_BUILD)/check_spares.log || { tail -5 $(METAL_BUILD)/check_spares.log; status=1; }; \
+	  exit $$status
+
 # Continuous integration
 # Each step runs even after an earlier one failed, and the last line counts
 # them. After synthesis, revision B's layout and checks run in the background
@@ -262,10 +272,10 @@ CI_STEPS_A = \
 	"$(MAKE) --no-print-directory REVISION=A check-scan SCAN_NETLIST=build/xtc/final.v" \
 	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECK_RTL='$(BASE_RTL)' EQUIVALENCE_NETLIST=build/xtc/final.v" \
 	"$(MAKE) --no-print-directory REVISION=A metal synth-function" \
-	"$(MAKE) --no-print-directory REVISION=A base-check" \
+	"$(MAKE) --no-print-directory REVISION=A base-check check-spares-metal" \
 	"$(MAKE) --no-print-directory REVISION=A check-scan CHECKS=build/xtc_metal/checks SCAN_NETLIST=build/xtc_metal/final.v" \
 	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECKS=build/xtc_metal/checks EQUIVALENCE_NETLIST=build/xtc_metal/final.v EQUIVALENCE_HINTS=build/xtc/synth_function/stages" \
-	"$(MAKE) --no-print-directory REVISION=A check-spares-selftest check-base-selftest check-metal-selftest"
+	"$(MAKE) --no-print-directory REVISION=A check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest"
 CI_STEPS_B = \
 	"$(MAKE) --no-print-directory REVISION=B gds" \
 	"$(MAKE) --no-print-directory REVISION=B check" \
@@ -273,7 +283,7 @@ CI_STEPS_B = \
 	"signoff run signoff/xtc_revb.toml --only grid --out $(CI_OUT)/ci_grid_revb" \
 	"signoff run signoff/xtc_revb.toml --early build/xtc_revb/detail_place.def --out $(CI_OUT)/ci_early_revb" \
 	"$(MAKE) --no-print-directory REVISION=B metal" \
-	"$(MAKE) --no-print-directory REVISION=B base-check"
+	"$(MAKE) --no-print-directory REVISION=B base-check check-spares-metal"
 CI_STEPS_AFTER = \
 	"$(MAKE) --no-print-directory check-pins" \
 	"$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def"

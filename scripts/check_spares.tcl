@@ -2,6 +2,13 @@
 #
 # Prints PASS or FAIL for each item and exits with 1 on any FAIL. It reads
 # the final database of the build, or the one that CHECK_DB names.
+#
+# On a metal revision, CHECK_TAKEN names the metal stage's report, whose
+# section "Spare cells taken" lists each spare that the patch took, by its
+# spare name and its name in the layout. A taken cell counts in its island
+# under either name and is exempt from the tie check, but must have left its
+# tie net; a taken flop must still be on the clock tree and on its chain.
+# Every spare that the report does not list must still be tied and open.
 
 source flow/settings.tcl
 
@@ -47,22 +54,78 @@ set island_count 24
 set reach_limit 60.0
 set port_limit 10.0
 
-# Islands by name
+# Taken spares of a metal revision: spare name to name in the layout
+set taken {}
+set taken_faults {}
+if {[info exists ::env(CHECK_TAKEN)]} {
+    if {![file readable $::env(CHECK_TAKEN)]} {
+        puts "FAIL check-spares: no report $::env(CHECK_TAKEN)"
+        exit 1
+    }
+    set channel [open $::env(CHECK_TAKEN)]
+    set section ""
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        if {$line in {"Spare cells taken" "Nets routed again"}} {
+            set section $line
+            continue
+        }
+        if {$section ne "Spare cells taken"} {
+            continue
+        }
+        if {![regexp {^([a-z]+)\s+(spare_\S+)\s+(\S+)\s+[0-9.]+ um\s} $line -> kind spare_name current]} {
+            puts "FAIL check-spares: unparsed line in $::env(CHECK_TAKEN): $line"
+            exit 1
+        }
+        # A hold buffer is listed by its spare name and the net it mends.
+        if {![string match spare_* $current] && $kind ne "flop"} {
+            set current $spare_name
+        }
+        dict set taken $spare_name $current
+    }
+    close $channel
+    if {$section eq ""} {
+        puts "FAIL check-spares: $::env(CHECK_TAKEN) has no section \"Spare cells taken\""
+        exit 1
+    }
+}
+set taken_names {}
+dict for {spare_name current} $taken {
+    dict set taken_names $current $spare_name
+}
+
+# Islands by name; a taken flop under its new name counts in its island
 set islands {}
 set bad_names {}
+set present {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name]} {
+    set spare_name $name
+    if {[dict exists $taken_names [string map {\\ {}} $name]]} {
+        set spare_name [dict get $taken_names [string map {\\ {}} $name]]
+        dict set present $spare_name 1
+    }
+    if {![string match spare_* $spare_name]} {
         continue
     }
-    if {[regexp {^spare_([a-z0-9]+)_([a-z]+)(\d+)$} $name -> island kind number]} {
-        dict lappend islands $island [list $kind $inst]
+    if {[regexp {^spare_([a-z0-9]+)_([a-z]+)(\d+)$} $spare_name -> island kind number]} {
+        dict lappend islands $island [list $kind $inst $spare_name]
     } else {
         lappend bad_names $name
     }
 }
+set found_taken 0
+dict for {spare_name current} $taken {
+    if {[dict exists $present $spare_name]} {
+        incr found_taken
+    } else {
+        lappend taken_faults "taken $spare_name ($current) is not in the layout"
+    }
+}
 
-set island_faults [lmap name $bad_names { format "%s has no island name" $name }]
+set island_faults [concat [lmap name $bad_names { format "%s has no island name" $name }] $taken_faults]
 dict for {island cells} $islands {
     foreach {kind prefix count} $contents {
         set found 0
@@ -88,8 +151,9 @@ dict for {island cells} $islands {
     }
 }
 set spare_count [tcl::mathop::+ {*}[lmap {island cells} $islands { llength $cells }]]
+set taken_text [expr {[info exists ::env(CHECK_TAKEN)] ? " ($found_taken of [dict size $taken] taken)" : ""}]
 verdict islands [expr {[dict size $islands] == $island_count && ![llength $island_faults]}] \
-    "[dict size $islands] islands of $island_count, $spare_count cells[expr {[llength $island_faults] ? ": [faults_text $island_faults]" : ""}]"
+    "[dict size $islands] islands of $island_count, $spare_count cells$taken_text[expr {[llength $island_faults] ? ": [faults_text $island_faults]" : ""}]"
 
 # Net walks through single-input cells
 proc is_repeater {inst} {
@@ -230,18 +294,23 @@ dict for {island cells} $islands {
     }
 
     foreach cell $cells {
-        lassign $cell kind inst
+        lassign $cell kind inst spare_name
         if {$kind eq "tie"} {
             continue
         }
         set name [$inst getName]
+        set is_taken [dict exists $taken $spare_name]
         foreach iterm [signal_iterms $inst] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {$kind eq "flop" && $pin in {CLK SE SI QN}} {
                 continue
             }
-            if {[$iterm isOutputSignal]} {
+            if {$is_taken} {
+                if {[$iterm isInputSignal] && $net ne "NULL" && $net eq $tie_net} {
+                    lappend tie_faults "taken $name/$pin is still on its tie net"
+                }
+            } elseif {[$iterm isOutputSignal]} {
                 if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                     lappend tie_faults "$name/$pin drives [$net getName]"
                 }
@@ -271,9 +340,10 @@ dict for {island cells} $islands {
         if {![regexp {^port scan_in\[\d+\]$} $previous] && ![regexp {^pin \S+/QN SDFH} $previous]} {
             lappend chain_faults "$name/SI comes from $previous"
         }
+        # A taken flop's QN also feeds the patch's logic, but one chain link.
         set next [loads_of [[$inst findITerm QN] getNet]]
-        if {[llength $next] != 1 || (![regexp {^port scan_out\[\d+\]$} [lindex $next 0]] &&
-                                     ![regexp {^pin \S+/SI$} [lindex $next 0]])} {
+        set links [lsearch -all -inline -regexp $next {^(port scan_out\[\d+\]|pin \S+/SI)$}]
+        if {[llength $links] != 1 || (!$is_taken && [llength $next] != 1)} {
             lappend chain_faults "$name/QN reaches [expr {[llength $next] ? [join $next {, }] : "nothing"}]"
         }
     }

@@ -37,14 +37,14 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins
-.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-base-selftest check-metal-selftest \
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
 checks: check-four-state check-latency check-scan check-equivalence
 
 check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest \
-	check-spares-selftest check-base-selftest check-metal-selftest
+	check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest
 
 # Patched copy of the RTL: patch, folder
 define patched_rtl
@@ -226,6 +226,35 @@ check-spares-selftest:
 	    result=$$?; grep -E '^(PASS|FAIL)' $(SPARES_SELFTEST)/$$name.log > $(SPARES_SELFTEST)/$$name.items; \
 	    sh tests/expect_failure.sh "check-spares $$name" "$$item" $$result $(SPARES_SELFTEST)/$$name.items || status=1; \
 	    rm -f $(SPARES_SELFTEST)/$$name.odb; \
+	done; exit $$status
+
+# Spare-cell check on the metal revision: each planted database case on a
+# copy of the metal layout, with the stage's report as it stands, and each
+# report case (tests/cases/spares_metal_*.sed) on an edited copy of the
+# report, with the metal layout as it stands
+SPARES_METAL_SELFTEST = $(CHECKS)/selftest/spares_metal
+SPARES_METAL_CASES = $(sort $(wildcard tests/cases/spares_metal_*.sed))
+SPARES_METAL_DB = $(BUILD)_metal/final.odb
+SPARES_METAL_REPORT = $(BUILD)_metal/reports/metal_eco.txt
+
+check-spares-metal-selftest: $(SPARES_METAL_DB)
+	@rm -rf $(SPARES_METAL_SELFTEST) && mkdir -p $(SPARES_METAL_SELFTEST); \
+	status=0; \
+	for case in $(SPARES_CASES) $(SPARES_METAL_CASES); do \
+	    name=$$(basename $$case | sed 's/\.[a-z]*$$//'); item=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$item" ] || { echo "FAIL selftest check-spares-metal: $$case names no item"; status=1; continue; }; \
+	    case $$case in \
+	    *.sed) database=$(SPARES_METAL_DB); report=$(SPARES_METAL_SELFTEST)/$$name.txt; \
+	           sed -f $$case $(SPARES_METAL_REPORT) > $$report; \
+	           ! cmp -s $$report $(SPARES_METAL_REPORT) || { echo "FAIL selftest check-spares-metal $$name: the case changed nothing"; status=1; continue; } ;; \
+	    *) database=$(SPARES_METAL_SELFTEST)/$$name.odb; report=$(SPARES_METAL_REPORT); \
+	       CHECK_DATABASE=$(SPARES_METAL_DB) CHECK_CASE=$$case CHECK_COPY=$$database \
+	         $(call run_layout,tests/plant_case.tcl,$(SPARES_METAL_SELFTEST)/$$name.plant.log) ;; \
+	    esac; \
+	    CHECK_DB=$$database CHECK_TAKEN=$$report $(call run_layout,scripts/check_spares.tcl,$(SPARES_METAL_SELFTEST)/$$name.log); \
+	    result=$$?; grep -E '^(PASS|FAIL)' $(SPARES_METAL_SELFTEST)/$$name.log > $(SPARES_METAL_SELFTEST)/$$name.items; \
+	    sh tests/expect_failure.sh "check-spares-metal $$name" "$$item" $$result $(SPARES_METAL_SELFTEST)/$$name.items || status=1; \
+	    rm -f $(SPARES_METAL_SELFTEST)/$$name.odb; \
 	done; exit $$status
 
 # Base-layer checksum of a copy of the final DEF with one fill cell flipped
