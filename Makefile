@@ -57,7 +57,7 @@ BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS)
 
-.PHONY: ci check-spares-metal handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
+.PHONY: ci check-spares-metal check-masks handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells clean FORCE
 all: gds
 
@@ -189,6 +189,15 @@ base-check:
 	    python3 scripts/base_layers.py check $$def $(BASE_LAYERS_RECORD) $(notdir $(BUILD)) || status=1; \
 	done; exit $$status
 
+# Nets and masks that the metal revision changed against its base: every
+# changed net must be one that the metal stage touched, and every changed
+# layer one of METAL_MASKS
+METAL_MASKS ?= M1,V1,M2,V2,M3,V3,M4,V4,M5
+check-masks: $(METAL_BUILD)/final.odb
+	@python3 scripts/changed_masks.py $(BUILD)/final.def $(METAL_BUILD)/final.def \
+	  --touched $(METAL_BUILD)/reports/metal_eco.txt --masks $(METAL_MASKS) > $(METAL_BUILD)/reports/changed_masks.txt; \
+	  status=$$?; grep -E '^(nets|masks|PASS|FAIL)' $(METAL_BUILD)/reports/changed_masks.txt; exit $$status
+
 # Sign-off of the final layout, one whole run at a time
 # make signoff builds and signs off both revisions one after the other, with
 # the own checks of each, and then compares their pins.
@@ -209,7 +218,7 @@ signoff-metal-revision: metal $(FUNCTION_NETLIST)
 	    --out build/signoff/$(notdir $(METAL_BUILD)); \
 	status=$$?; \
 	$(MAKE) --no-print-directory base-check || status=1; \
-	$(MAKE) --no-print-directory check-spares-metal || status=1; \
+	$(MAKE) --no-print-directory check-spares-metal check-masks || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS=$(METAL_BUILD)/checks SCAN_NETLIST=$(METAL_BUILD)/final.v \
 	    EQUIVALENCE_NETLIST=$(METAL_BUILD)/final.v EQUIVALENCE_HINTS=$(SYNTH_BUILD)/synth_function/stages || status=1; \
 	python3 scripts/flow_gate.py $(METAL_BUILD) signoff/pending || status=1; \
@@ -272,10 +281,10 @@ CI_STEPS_A = \
 	"$(MAKE) --no-print-directory REVISION=A check-scan SCAN_NETLIST=build/xtc/final.v" \
 	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECK_RTL='$(BASE_RTL)' EQUIVALENCE_NETLIST=build/xtc/final.v" \
 	"$(MAKE) --no-print-directory REVISION=A metal synth-function" \
-	"$(MAKE) --no-print-directory REVISION=A base-check check-spares-metal" \
+	"$(MAKE) --no-print-directory REVISION=A base-check check-spares-metal check-masks" \
 	"$(MAKE) --no-print-directory REVISION=A check-scan CHECKS=build/xtc_metal/checks SCAN_NETLIST=build/xtc_metal/final.v" \
 	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECKS=build/xtc_metal/checks EQUIVALENCE_NETLIST=build/xtc_metal/final.v EQUIVALENCE_HINTS=build/xtc/synth_function/stages" \
-	"$(MAKE) --no-print-directory REVISION=A check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest"
+	"$(MAKE) --no-print-directory REVISION=A check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest check-masks-selftest"
 CI_STEPS_B = \
 	"$(MAKE) --no-print-directory REVISION=B gds" \
 	"$(MAKE) --no-print-directory REVISION=B check" \
@@ -283,7 +292,7 @@ CI_STEPS_B = \
 	"signoff run signoff/xtc_revb.toml --only grid --out $(CI_OUT)/ci_grid_revb" \
 	"signoff run signoff/xtc_revb.toml --early build/xtc_revb/detail_place.def --out $(CI_OUT)/ci_early_revb" \
 	"$(MAKE) --no-print-directory REVISION=B metal" \
-	"$(MAKE) --no-print-directory REVISION=B base-check check-spares-metal"
+	"$(MAKE) --no-print-directory REVISION=B base-check check-spares-metal check-masks"
 CI_STEPS_AFTER = \
 	"$(MAKE) --no-print-directory check-pins" \
 	"$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def"

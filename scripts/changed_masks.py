@@ -2,7 +2,12 @@
 # Signal nets whose wiring differs between two DEFs, and the metal and via
 # layers of the wire and via pieces that differ
 #
-#   changed_masks.py BASE.def CHANGED.def
+#   changed_masks.py BASE.def CHANGED.def [--touched REPORT] [--masks LIST]
+#
+# With --touched, it fails unless every rerouted or added net is one that the
+# metal stage's report lists under "Nets routed again". With --masks, it
+# fails unless every changed layer is in LIST (comma-separated, as M1,V1).
+import argparse
 import re
 import sys
 from collections import Counter
@@ -49,11 +54,30 @@ def layers(text):
     return found
 
 
+# Nets that the metal stage touched, from its report
+def touched_nets(path):
+    names = None
+    for line in open(path):
+        line = line.strip()
+        if line == "Nets routed again":
+            names = set()
+        elif names is not None and line:
+            names.add(line)
+    if names is None:
+        raise SystemExit(f"FAIL changed-masks: no section \"Nets routed again\" in {path}")
+    if not names:
+        raise SystemExit(f"FAIL changed-masks: the section \"Nets routed again\" of {path} is empty")
+    return names
+
+
 def main():
-    if len(sys.argv) != 3:
-        print("usage: changed_masks.py BASE.def CHANGED.def")
-        return 2
-    base, changed = nets(sys.argv[1]), nets(sys.argv[2])
+    parser = argparse.ArgumentParser(description="nets and masks that differ between two DEFs")
+    parser.add_argument("base")
+    parser.add_argument("changed")
+    parser.add_argument("--touched", help="metal stage report whose touched nets may change")
+    parser.add_argument("--masks", help="layers that may change, comma-separated")
+    arguments = parser.parse_args()
+    base, changed = nets(arguments.base), nets(arguments.changed)
     rerouted = sorted(net for net in base if net in changed and base[net] != changed[net])
     added = sorted(set(changed) - set(base))
     removed = sorted(set(base) - set(changed))
@@ -74,7 +98,27 @@ def main():
     print("added: " + " ".join(added))
     if removed:
         print("removed: " + " ".join(removed))
-    return 0
+    status = 0
+    if arguments.touched:
+        # The report names nets as the database does, with its escapes.
+        touched = {name.replace("\\", "") for name in touched_nets(arguments.touched)}
+        stray = [net for net in rerouted + added if net.replace("\\", "") not in touched]
+        if stray:
+            shown = " ".join(stray[:5]) + (f" and {len(stray) - 5} more" if len(stray) > 5 else "")
+            print(f"FAIL routed-nets: {len(stray)} nets changed that the metal stage did not touch: {shown}")
+            status = 1
+        else:
+            print(f"PASS routed-nets: every one of {len(rerouted) + len(added)} changed nets is among the stage's {len(touched)} touched nets")
+    if arguments.masks:
+        allowed = set(arguments.masks.split(","))
+        outside = [layer for layer in order if layer not in allowed]
+        if outside:
+            print("FAIL masks: changed outside " + ",".join(sorted(allowed, key=lambda layer: (int(layer[1:]), layer[0] == "V")))
+                  + ": " + ", ".join(f"{layer} ({masks[layer]} nets)" for layer in outside))
+            status = 1
+        else:
+            print(f"PASS masks: every changed layer is among {arguments.masks}")
+    return status
 
 
 if __name__ == "__main__":

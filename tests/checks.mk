@@ -37,14 +37,14 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins
-.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest \
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
 checks: check-four-state check-latency check-scan check-equivalence
 
 check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest \
-	check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest
+	check-spares-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest
 
 # Patched copy of the RTL: patch, folder
 define patched_rtl
@@ -256,6 +256,25 @@ check-spares-metal-selftest: $(SPARES_METAL_DB)
 	    sh tests/expect_failure.sh "check-spares-metal $$name" "$$item" $$result $(SPARES_METAL_SELFTEST)/$$name.items || status=1; \
 	    rm -f $(SPARES_METAL_SELFTEST)/$$name.odb; \
 	done; exit $$status
+
+# Changed nets and masks on copies of the metal revision's final DEF, one
+# planted change each (tests/cases/masks_*.sed)
+MASKS_SELFTEST = $(CHECKS)/selftest/masks
+MASKS_CASES = $(sort $(wildcard tests/cases/masks_*.sed))
+
+check-masks-selftest: $(SPARES_METAL_DB)
+	@rm -rf $(MASKS_SELFTEST) && mkdir -p $(MASKS_SELFTEST); \
+	status=0; \
+	for case in $(MASKS_CASES); do \
+	    name=$$(basename $$case .sed); item=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$item" ] || { echo "FAIL selftest check-masks: $$case names no item"; status=1; continue; }; \
+	    sed -f $$case $(BUILD)_metal/final.def > $(MASKS_SELFTEST)/final.def; \
+	    ! cmp -s $(MASKS_SELFTEST)/final.def $(BUILD)_metal/final.def || { echo "FAIL selftest check-masks $$name: the case changed nothing"; status=1; continue; }; \
+	    python3 scripts/changed_masks.py $(BUILD)/final.def $(MASKS_SELFTEST)/final.def --touched $(SPARES_METAL_REPORT) \
+	      --masks $(METAL_MASKS) > $(MASKS_SELFTEST)/$$name.log 2>&1; \
+	    result=$$?; grep -E '^(PASS|FAIL)' $(MASKS_SELFTEST)/$$name.log > $(MASKS_SELFTEST)/$$name.items; \
+	    sh tests/expect_failure.sh "check-masks $$name" "$$item" $$result $(MASKS_SELFTEST)/$$name.items || status=1; \
+	done; rm -f $(MASKS_SELFTEST)/final.def; exit $$status
 
 # Base-layer checksum of a copy of the final DEF with one fill cell flipped
 BASE_SELFTEST = $(CHECKS)/selftest/base_layers
