@@ -479,7 +479,7 @@ whose pins change are routed again, on M2 to M5, and every other net is held,
 so the changed masks are M1 to M5 and V1 to V4 at most. No cell is added,
 moved, resized or removed, fill included, and a checksum of the placed cells
 proves it against the base. Metal revision 1 (release 1.3) is the ID
-0x58544302 and STATUS.INPUT_STALL, in 10 gates and 2 flip-flops.
+0x58544302 and STATUS.INPUT_STALL, in 9 gates and 2 flip-flops.
 
 Closure. Every routed stage is timed on an extraction of its DEF that equals
 sign-off's, with each gate input timed alone as sign-off times it. After

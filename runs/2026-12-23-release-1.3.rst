@@ -7,7 +7,7 @@ INPUT_STALL in bit 1 (*Savusavu-XTC interface*, Status). The RTL in rtl/,
 the specification, the interface description, the model and the testbench
 carry the change. The base layers are rebuilt from release 1.2's function,
 kept in eco/base, and the change is laid on spare cells by the gate-level
-patch ``eco/input_stall.txt``: 10 gates and 2 flip-flops. The release is
+patch ``eco/input_stall.txt``: 9 gates and 2 flip-flops. The release is
 commit f14ec35.
 
 A clean checkout of commit e7c16e1, with an empty build folder, synthesized
@@ -443,5 +443,7 @@ Not run
 -------
 
 The timer correlation was not repeated on the metal revisions. The spare
-check (``check_spares.tcl``) is run on the bases only, since a metal
-revision's islands are short by the cells that it took.
+check (``check_spares.tcl``) was run on the bases only, since a metal
+revision's islands are short by the cells that it took. A later commit
+gave it the taken spares of the metal stage's report, and its runs on the
+metal revisions are recorded in runs/2026-12-23-metal-checks.rst.

@@ -292,3 +292,27 @@ file named in the last column.
      - 105,390 placed
      - 17,278 (cells)
      - 2026-12-23-release-1.3.rst
+   * - metal-checks A
+     - 2
+     - metal revision 1 of revision A at 4a47080, new machine, SIGNOFF PASS
+       without release bars; spare and mask checks of the metal revision
+     - +17.3 (sign-off +17.2)
+     - 0
+     - +8.1 (sign-off FF +7.5)
+     - 0
+     - 0
+     - 105,400 placed
+     - 17,335 (cells)
+     - 2026-12-23-metal-checks.rst
+   * - metal-checks B
+     - 2
+     - metal revision 1 of revision B at 4a47080, new machine, SIGNOFF PASS
+       without release bars; spare and mask checks of the metal revision
+     - +4.4 (sign-off +4.5)
+     - 0
+     - +8.6 (sign-off FF +8.6)
+     - 0
+     - 0
+     - 105,390 placed
+     - 17,278 (cells)
+     - 2026-12-23-metal-checks.rst
