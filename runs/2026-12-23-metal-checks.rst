@@ -21,6 +21,10 @@ HOME and ``CI=true``, ended in ``ci: 23 passed, 0 failed`` after 21 min 22 s.
 The clone's folder, sampled every 30 s, held 8.3 GB at most, nearly all in
 ``build/``.
 
+The same run on a clean clone of fbdce0e, which adds the checks below to
+CI, ended in ``ci: 23 passed, 0 failed`` after 20 min 36 s, with 8.5 GB at
+most in the clone's folder.
+
 Rewrapped comments
 ------------------
 
