@@ -209,53 +209,47 @@ check-equivalence-selftest:
 	  > $(CHECKS)/selftest/equivalence/check.log 2>&1; \
 	  sh tests/expect_failure.sh check-equivalence 'not equivalent' $$? $(CHECKS)/selftest/equivalence/check.log
 
-# Spare-cell check on copies of the final database, one planted fault each;
-# the first line of a case names the item that must fail
-SPARES_SELFTEST = $(CHECKS)/selftest/spares
+# Spare-cell check on planted cases, one fault each; the first line of a
+# case names the item that must fail. A database case (.tcl) edits a copy of
+# the layout; a report case (.sed) edits a copy of the metal stage's report.
+# Words: label, results folder, layout, metal stage's report (none for a
+# base), cases.
+define spares_selftest
+rm -rf $(2) && mkdir -p $(2); \
+status=0; \
+for case in $(5); do \
+    name=$$(basename $$case | sed 's/\.[a-z]*$$//'); item=$$(sed -n 's/^# expect: //p' $$case); \
+    [ -n "$$item" ] || { echo "FAIL selftest $(1): $$case names no item"; status=1; continue; }; \
+    database=$(3); report=$(4); \
+    case $$case in \
+    *.sed) report=$(2)/$$name.txt; sed -f $$case $(4) > $$report; \
+           ! cmp -s $$report $(4) || { echo "FAIL selftest $(1) $$name: the case changed nothing"; status=1; continue; } ;; \
+    *) database=$(2)/$$name.odb; \
+       CHECK_DATABASE=$(3) CHECK_CASE=$$case CHECK_COPY=$$database \
+         $(call run_layout,tests/plant_case.tcl,$(2)/$$name.plant.log) ;; \
+    esac; \
+    if [ "$$report" = none ]; then unset CHECK_TAKEN; else export CHECK_TAKEN=$$report; fi; \
+    CHECK_DB=$$database $(call run_layout,scripts/check_spares.tcl,$(2)/$$name.log); \
+    result=$$?; grep -E '^(PASS|FAIL)' $(2)/$$name.log > $(2)/$$name.items; \
+    sh tests/expect_failure.sh "$(1) $$name" "$$item" $$result $(2)/$$name.items || status=1; \
+    rm -f $(2)/$$name.odb; \
+done; exit $$status
+endef
+
 SPARES_CASES = $(sort $(wildcard tests/cases/spares_*.tcl))
 
+# On the base's final layout
 check-spares-selftest:
-	@rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST); \
-	status=0; \
-	for case in $(SPARES_CASES); do \
-	    name=$$(basename $$case .tcl); item=$$(sed -n 's/^# expect: //p' $$case); \
-	    [ -n "$$item" ] || { echo "FAIL selftest check-spares: $$case names no item"; status=1; continue; }; \
-	    CHECK_DATABASE=$(BUILD)/final.odb CHECK_CASE=$$case CHECK_COPY=$(SPARES_SELFTEST)/$$name.odb \
-	      $(call run_layout,tests/plant_case.tcl,$(SPARES_SELFTEST)/$$name.plant.log); \
-	    CHECK_DB=$(SPARES_SELFTEST)/$$name.odb $(call run_layout,scripts/check_spares.tcl,$(SPARES_SELFTEST)/$$name.log); \
-	    result=$$?; grep -E '^(PASS|FAIL)' $(SPARES_SELFTEST)/$$name.log > $(SPARES_SELFTEST)/$$name.items; \
-	    sh tests/expect_failure.sh "check-spares $$name" "$$item" $$result $(SPARES_SELFTEST)/$$name.items || status=1; \
-	    rm -f $(SPARES_SELFTEST)/$$name.odb; \
-	done; exit $$status
+	@$(call spares_selftest,check-spares,$(CHECKS)/selftest/spares,$(BUILD)/final.odb,none,$(SPARES_CASES))
 
-# Spare-cell check on the metal revision: each planted database case on a
-# copy of the metal layout, with the stage's report as it stands, and each
-# report case (tests/cases/spares_metal_*.sed) on an edited copy of the
-# report, with the metal layout as it stands
-SPARES_METAL_SELFTEST = $(CHECKS)/selftest/spares_metal
+# On the metal revision: the database cases of the base, and the report
+# cases (tests/cases/spares_metal_*.sed)
 SPARES_METAL_CASES = $(sort $(wildcard tests/cases/spares_metal_*.sed))
 SPARES_METAL_DB = $(BUILD)_metal/final.odb
 SPARES_METAL_REPORT = $(BUILD)_metal/reports/metal_eco.txt
 
 check-spares-metal-selftest: $(SPARES_METAL_DB)
-	@rm -rf $(SPARES_METAL_SELFTEST) && mkdir -p $(SPARES_METAL_SELFTEST); \
-	status=0; \
-	for case in $(SPARES_CASES) $(SPARES_METAL_CASES); do \
-	    name=$$(basename $$case | sed 's/\.[a-z]*$$//'); item=$$(sed -n 's/^# expect: //p' $$case); \
-	    [ -n "$$item" ] || { echo "FAIL selftest check-spares-metal: $$case names no item"; status=1; continue; }; \
-	    case $$case in \
-	    *.sed) database=$(SPARES_METAL_DB); report=$(SPARES_METAL_SELFTEST)/$$name.txt; \
-	           sed -f $$case $(SPARES_METAL_REPORT) > $$report; \
-	           ! cmp -s $$report $(SPARES_METAL_REPORT) || { echo "FAIL selftest check-spares-metal $$name: the case changed nothing"; status=1; continue; } ;; \
-	    *) database=$(SPARES_METAL_SELFTEST)/$$name.odb; report=$(SPARES_METAL_REPORT); \
-	       CHECK_DATABASE=$(SPARES_METAL_DB) CHECK_CASE=$$case CHECK_COPY=$$database \
-	         $(call run_layout,tests/plant_case.tcl,$(SPARES_METAL_SELFTEST)/$$name.plant.log) ;; \
-	    esac; \
-	    CHECK_DB=$$database CHECK_TAKEN=$$report $(call run_layout,scripts/check_spares.tcl,$(SPARES_METAL_SELFTEST)/$$name.log); \
-	    result=$$?; grep -E '^(PASS|FAIL)' $(SPARES_METAL_SELFTEST)/$$name.log > $(SPARES_METAL_SELFTEST)/$$name.items; \
-	    sh tests/expect_failure.sh "check-spares-metal $$name" "$$item" $$result $(SPARES_METAL_SELFTEST)/$$name.items || status=1; \
-	    rm -f $(SPARES_METAL_SELFTEST)/$$name.odb; \
-	done; exit $$status
+	@$(call spares_selftest,check-spares-metal,$(CHECKS)/selftest/spares_metal,$(SPARES_METAL_DB),$(SPARES_METAL_REPORT),$(SPARES_CASES) $(SPARES_METAL_CASES))
 
 # Changed nets and masks on copies of the metal revision's final DEF, one
 # planted change each (tests/cases/masks_*.sed)
