@@ -44,6 +44,8 @@ else
 $(error REVISION is A or B, not $(REVISION))
 endif
 NETLIST := $(SYNTH_BUILD)/synth/xtc.v
+# A metal revision is built beside its base.
+METAL_BUILD := $(BUILD)_metal
 export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM NETLIST
 
 include tools/tools.mk
@@ -165,7 +167,6 @@ gds: $(BUILD)/xtc.gds route
 # The patch is laid on the spare cells of the final layout, in a build
 # folder of its own whose views carry the names of the base's.
 METAL_PATCH ?= eco/input_stall.txt
-METAL_BUILD := $(BUILD)_metal
 METAL_SIGNOFF_CONFIG := $(patsubst %.toml,%_metal.toml,$(SIGNOFF_CONFIG))
 $(eval $(call stamp,metal_eco,$(BUILD)/final.odb $(BUILD)/eco.spef $(METAL_PATCH) flow/metal_eco.tcl flow/port_paths.tcl tools/net_layers.tcl $(SETTINGS),,$(METAL_BUILD)))
 $(METAL_BUILD)/final.odb: $(METAL_BUILD)/metal_eco.sum

@@ -245,8 +245,8 @@ check-spares-selftest:
 # On the metal revision: the database cases of the base, and the report
 # cases (tests/cases/spares_metal_*.sed)
 SPARES_METAL_CASES = $(sort $(wildcard tests/cases/spares_metal_*.sed))
-SPARES_METAL_DB = $(BUILD)_metal/final.odb
-SPARES_METAL_REPORT = $(BUILD)_metal/reports/metal_eco.txt
+SPARES_METAL_DB = $(METAL_BUILD)/final.odb
+SPARES_METAL_REPORT = $(METAL_BUILD)/reports/metal_eco.txt
 
 check-spares-metal-selftest: $(SPARES_METAL_DB)
 	@$(call spares_selftest,check-spares-metal,$(CHECKS)/selftest/spares_metal,$(SPARES_METAL_DB),$(SPARES_METAL_REPORT),$(SPARES_CASES) $(SPARES_METAL_CASES))
@@ -262,8 +262,8 @@ check-masks-selftest: $(SPARES_METAL_DB)
 	for case in $(MASKS_CASES); do \
 	    name=$$(basename $$case .sed); item=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$item" ] || { echo "FAIL selftest check-masks: $$case names no item"; status=1; continue; }; \
-	    sed -f $$case $(BUILD)_metal/final.def > $(MASKS_SELFTEST)/final.def; \
-	    ! cmp -s $(MASKS_SELFTEST)/final.def $(BUILD)_metal/final.def || { echo "FAIL selftest check-masks $$name: the case changed nothing"; status=1; continue; }; \
+	    sed -f $$case $(METAL_BUILD)/final.def > $(MASKS_SELFTEST)/final.def; \
+	    ! cmp -s $(MASKS_SELFTEST)/final.def $(METAL_BUILD)/final.def || { echo "FAIL selftest check-masks $$name: the case changed nothing"; status=1; continue; }; \
 	    python3 scripts/changed_masks.py $(BUILD)/final.def $(MASKS_SELFTEST)/final.def --touched $(SPARES_METAL_REPORT) \
 	      --masks $(METAL_MASKS) > $(MASKS_SELFTEST)/$$name.log 2>&1; \
 	    result=$$?; grep -E '^(PASS|FAIL)' $(MASKS_SELFTEST)/$$name.log > $(MASKS_SELFTEST)/$$name.items; \
