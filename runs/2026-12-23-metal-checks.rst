@@ -23,7 +23,9 @@ The clone's folder, sampled every 30 s, held 8.3 GB at most, nearly all in
 
 The same run on a clean clone of fbdce0e, which adds the checks below to
 CI, ended in ``ci: 23 passed, 0 failed`` after 20 min 36 s, with 8.5 GB at
-most in the clone's folder.
+most in the clone's folder. A clean clone of 6848cf5, which shares one
+loop between the base and metal self-tests of the spare check, passed too:
+``ci: 23 passed, 0 failed`` after 19 min 17 s.
 
 Rewrapped comments
 ------------------

@@ -316,3 +316,27 @@ file named in the last column.
      - 105,390 placed
      - 17,278 (cells)
      - 2026-12-23-metal-checks.rst
+   * - ci-disk-full
+     - 2
+     - CI of f679be5 on the former machine, failed after 863 s: no space left
+       on the disk during revision A's early sign-off run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-23-metal-checks.rst
+   * - ci-new-machine
+     - 2
+     - CI of f679be5, fbdce0e and 6848cf5 on clean clones, 23 passed each, up
+       to 8.5 GB
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-23-metal-checks.rst
