@@ -25,7 +25,9 @@ The same run on a clean clone of fbdce0e, which adds the checks below to
 CI, ended in ``ci: 23 passed, 0 failed`` after 20 min 36 s, with 8.5 GB at
 most in the clone's folder. A clean clone of 6848cf5, which shares one
 loop between the base and metal self-tests of the spare check, passed too:
-``ci: 23 passed, 0 failed`` after 19 min 17 s.
+``ci: 23 passed, 0 failed`` after 19 min 17 s, and so did e36d307, which
+defines the metal build folder once for the Makefile and the checks, after
+18 min 21 s.
 
 Rewrapped comments
 ------------------

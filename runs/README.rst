@@ -330,8 +330,8 @@ file named in the last column.
      - 2026-12-23-metal-checks.rst
    * - ci-new-machine
      - 2
-     - CI of f679be5, fbdce0e and 6848cf5 on clean clones, 23 passed each, up
-       to 8.5 GB
+     - CI of f679be5, fbdce0e, 6848cf5 and e36d307 on clean clones, 23
+       passed each, up to 8.5 GB
      -
      -
      -
