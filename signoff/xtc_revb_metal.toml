@@ -71,13 +71,15 @@ reason = "the scan flops are swapped in and stitched by location in layout; the 
 # M6, M7 and the vias between them stay as the base has them, while M1 to
 # M5 and V1 to V4 change. The two spare flops that the patch takes are
 # renamed to the registers of the new RTL, so that the equiv check pairs
-# them; placement and the clock tree see each as a spare flop removed.
+# them; placement and the clock tree see each as a spare flop removed. The
+# exception names only those two spare flops of this revision's patch (the
+# metal stage's report, "Spare cells taken"), beside the two register names.
 [frozen]
 start = "$build/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M6", "M7", "V5", "V6"]
-except = ["spare_*_flop*", "registers.input_stall_flag*", "registers.reset_delayed*"]
-reason = "spare flops taken by the metal patch carry the names that synthesis of the new RTL gives its two registers; instance names are on no mask"
+except = ["spare_west0_flop2", "spare_west0_flop3", "registers.input_stall_flag*", "registers.reset_delayed*"]
+reason = "the two spare flops that the metal patch takes carry the names that synthesis of the new RTL gives its two registers; instance names are on no mask"
 
 # Supply feed points
 # The chip's M8 straps cross the block's M7 straps every 21.6 um for each net,
