@@ -20,3 +20,19 @@ proc timer_joined_inputs {on} {
 proc congestion_report {file} {
     check_routability -allow_congestion -report_file $file
 }
+
+# Effort and the price of speed in placement and repair, for a speed grade:
+# high effort, repair that goes on closing the ends within reach, and, where
+# given, area_per_period percent of area for 1% of period far from the target
+proc repair_for_speed {{area_per_period ""}} {
+    set_effort high
+    set_opt_config -close_reachable 1
+    if {$area_per_period ne ""} {
+        set_opt_config -area_per_period $area_per_period
+    }
+}
+
+# Evens out the built clock tree to a skew limit, judged by worst slack
+proc even_clock_tree {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}

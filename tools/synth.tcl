@@ -1,8 +1,9 @@
 # Synthesis of xtc for the layout flow
-# Words: platform folder, ITERATIONS, netlist, report folder, then the RTL files.
+# Words: platform folder, ITERATIONS, netlist, report folder, flow constraints,
+# then the RTL files.
 
-lassign $argv platform iterations netlist reports
-set sources [lrange $argv 4 end]
+lassign $argv platform iterations netlist reports constraints
+set sources [lrange $argv 5 end]
 set libraries $platform/lib/NLDM
 
 set_thread_count 4
@@ -40,10 +41,16 @@ set_design_rules -same_polarity
 
 read_rtl -top xtc -parameter ITERATIONS=$iterations {*}$sources
 link_design xtc
-read_sdc -read_dir /opt/signoff constraints/xtc_flow.sdc
+read_sdc -read_dir /opt/signoff $constraints
 
 # Stages kept as hints for the equivalence check
-synthesize -stages $reports/stages
+# A speed grade may build at a higher effort (SYNTH_EFFORT); the released
+# netlists take the default.
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
+} else {
+    synthesize -stages $reports/stages
+}
 
 # Results
 file mkdir $reports

@@ -6,9 +6,10 @@
 
 THREADS := 4
 
-# Synthesis: netlist, ITERATIONS, report folder and RTL files
+# Synthesis: netlist, ITERATIONS, report folder, RTL files and flow constraints,
+# at the effort SYNTH_EFFORT names (empty for the default)
 define run_synthesis
-gatesyn tools/synth.tcl $(PLATFORM) $(2) $(1) $(3) $(4) > $(3).log 2>&1
+SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl $(PLATFORM) $(2) $(1) $(3) $(5) $(4) > $(3).log 2>&1
 endef
 
 # Layout: script and log
