@@ -31,8 +31,3 @@ proc repair_for_speed {{area_per_period ""}} {
         set_opt_config -area_per_period $area_per_period
     }
 }
-
-# Evens out the built clock tree to a skew limit, judged by worst slack
-proc even_clock_tree {max_skew} {
-    repair_clock_tree -max_skew $max_skew
-}
