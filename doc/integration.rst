@@ -235,6 +235,39 @@ netlist, SPEF and GDS change with the revision and must be taken together.
 Of the 24 islands, the spare cells that metal revision 1 leaves free are
 listed in its run record.
 
+Speed grade xtc_revb_fast
+-------------------------
+
+``xtc_revb_fast`` is a faster grade for revision B's place in the chip. It
+has the function of release 1.3, synthesized and laid out anew for ``clk``
+at 1.55 GHz, a period of 645.1 ps at SS (0.63 V, 100 C). ``apb_clk`` stays
+at 10 ns and the shift mode at the tester's 10 ns. The port budgets keep
+their values in ps, and the 40% of the scan ports in functional mode comes
+to 258 ps. Every crossing between the two clocks is bounded to one core
+period of the grade, 645.1 ps.
+
+The grade's outline is revision B's, 583.20 x 105.30 um with its south edge
+at y = 11.34 um in revision A's coordinates, and its LEF origin is at the
+same point. Its pins are revision B's in name, layer, shape, position and
+order, so revision B's pin table above holds for it too. The grade's
+sign-off compares its ports, pins, pin order and outline with revision B's
+final layout. Its cells, clock tree and routing are its own, so its GDS,
+netlist, parasitics and Liberty views must be taken together and not mixed
+with revision B's.
+
+``make handoff-fast`` writes the grade's views into
+``build/xtc_revb_fast/handoff``, under the same file names as the
+revisions' views (``xtc.gds``, ``xtc.v``, ``xtc.lef``, ``xtc_ss.lib``,
+``xtc_ff.lib``, ``xtc_shift_ss.lib``, ``xtc_shift_ff.lib``, ``xtc_ss.spef``,
+``xtc_ff.spef``, ``xtc_func.sdc``, ``xtc_shift.sdc`` and ``xtc_pins.csv``).
+Its Liberty and SDC views come from its own constraints,
+``constraints/xtc_revb_fast_func.sdc`` and
+``constraints/xtc_revb_fast_shift.sdc``, which share the interface
+constraints of the released modes. The read-back check judges them against
+the grade's limits, so the minimum period of ``clk`` in the functional SS
+model must be at most 645.1 ps. The insertion delays, minimum periods and
+power figures in these notes are those of the two revisions only.
+
 What integration must honour
 ----------------------------
 

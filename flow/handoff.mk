@@ -12,6 +12,17 @@ HANDOFF_INPUTS := $(addprefix $(BUILD)/,final.odb final.def final.v xtc.gds)
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 
+# Mode constraints by prefix: constraints/xtc_ for the released modes, and
+# for a grade the prefix of its functional constraints, such as
+# constraints/xtc_revb_fast_. The scripts name a mode after its file,
+# constraints/xtc_NAME.sdc, so a grade's modes reach them as revb_fast_func
+# and revb_fast_shift. The views keep the released names.
+HANDOFF_CONSTRAINTS ?= $(or $(patsubst %func.sdc,%,$(filter %_func.sdc,$(GRADE_CONSTRAINTS))),constraints/xtc_)
+ifeq ($(filter constraints/xtc_%,$(HANDOFF_CONSTRAINTS)),)
+$(error HANDOFF_CONSTRAINTS must begin with constraints/xtc_, not $(HANDOFF_CONSTRAINTS))
+endif
+handoff_mode = $(patsubst constraints/xtc_%,%,$(HANDOFF_CONSTRAINTS))$(1)
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,xtc.v xtc.gds xtc.lef xtc_pins.csv xtc_pins.rst) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_$(corner).lib $(HANDOFF)/xtc_shift_$(corner).lib $(HANDOFF)/xtc_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/xtc_$(mode).sdc)
@@ -27,13 +38,17 @@ mkdir -p $(HANDOFF_WORK) && \
   status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status; }
 endef
 
-.PHONY: handoff-views check-handoff check-handoff-selftest
+.PHONY: handoff-views handoff-fast check-handoff check-handoff-selftest
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_RECORDS)
 	@$(handoff_check)
 
 check-handoff:
 	@$(handoff_check)
+
+# The 1.55 GHz grade, in its own build folder, against its own limits
+handoff-fast:
+	$(MAKE) --no-print-directory REVISION=FAST handoff-views HANDOFF_LIMITS=signoff/xtc_revb_fast.limits.toml
 
 # Routed inputs
 $(HANDOFF_WORK)/inputs.sum: FORCE
@@ -71,14 +86,14 @@ $(HANDOFF_SPEF): $(HANDOFF_WORK)/xtc.spef
 # Both modes lose their driving cells. The shift copy also loses the case
 # analysis on scan_en and test_mode, which would leave those ports without
 # arcs. The chip holds them at 1 by its own case analysis in its shift run.
-HANDOFF_MODEL_SDC := $(addprefix $(HANDOFF_WORK)/model/,xtc_common.sdc xtc_func.sdc xtc_shift.sdc)
+HANDOFF_MODEL_SDC := $(addprefix $(HANDOFF_WORK)/model/,xtc_common.sdc $(foreach mode,func shift,xtc_$(call handoff_mode,$(mode)).sdc))
 $(HANDOFF_MODEL_SDC) &: $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	for file in xtc_common.sdc xtc_func.sdc; do grep -v '^set_driving_cell ' constraints/$$file > $(@D)/$$file; done
-	grep -v -e '^set_driving_cell ' -e '^set_case_analysis 1 \[get_ports \(scan_en\|test_mode\)\]$$' constraints/xtc_shift.sdc > $(@D)/xtc_shift.sdc
+	for file in xtc_common.sdc xtc_$(call handoff_mode,func).sdc; do grep -v '^set_driving_cell ' constraints/$$file > $(@D)/$$file; done
+	grep -v -e '^set_driving_cell ' -e '^set_case_analysis 1 \[get_ports \(scan_en\|test_mode\)\]$$' constraints/xtc_$(call handoff_mode,shift).sdc > $(@D)/xtc_$(call handoff_mode,shift).sdc
 	! grep -n 'set_driving_cell' $(HANDOFF_MODEL_SDC)
-	! grep -n '^set_case_analysis' $(@D)/xtc_shift.sdc
-	[ $$(grep -c '^set_case_analysis' $(@D)/xtc_func.sdc) -eq 2 ]
+	! grep -n '^set_case_analysis' $(@D)/xtc_$(call handoff_mode,shift).sdc
+	[ $$(grep -c '^set_case_analysis' $(@D)/xtc_$(call handoff_mode,func).sdc) -eq 2 ]
 
 # Liberty, one session a mode and a corner
 # The functional models keep the names xtc_CORNER.lib and timing_CORNER.txt.
@@ -87,7 +102,7 @@ handoff_record_name = timing_$(if $(filter func,$(1)),,$(1)_)$(2)
 define handoff_model
 $(HANDOFF)/$(call handoff_model_name,$(1),$(2)).lib $(HANDOFF_WORK)/$(call handoff_record_name,$(1),$(2)).txt &: \
     $(HANDOFF_WORK)/inputs.sum $(HANDOFF)/xtc_$(2).spef $(HANDOFF_MODEL_SDC) flow/handoff_timing.tcl
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(call handoff_model_name,$(1),$(2)) \
+	HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(call handoff_model_name,$(1),$(2)) \
 	  HANDOFF_RECORD=$(HANDOFF_WORK)/$(call handoff_record_name,$(1),$(2)).txt HANDOFF_WORK=$(HANDOFF_WORK) \
 	  $$(call run_layout,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(call handoff_record_name,$(1),$(2)).log)
 endef
@@ -96,11 +111,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # SDC of each mode, with the reference pins that the committed constraints
 # choose, then read back in a session of its own
 $(HANDOFF_WORK)/%_signoff.txt: $(HANDOFF_SPEF) flow/handoff_modes.tcl $(CONSTRAINTS)
-	HANDOFF_SDC=constraints/xtc_$*.sdc HANDOFF_RECORD=$@ $(call run_layout,flow/handoff_modes.tcl,$(HANDOFF_WORK)/$*_signoff.log)
+	HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)$*.sdc HANDOFF_RECORD=$@ $(call run_layout,flow/handoff_modes.tcl,$(HANDOFF_WORK)/$*_signoff.log)
 handoff_records_of = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(call handoff_record_name,$(1),$(corner)).txt)
 define handoff_sdc
 $(HANDOFF)/xtc_$(1).sdc: $(HANDOFF_WORK)/$(1)_signoff.txt $(call handoff_records_of,$(1)) scripts/handoff_sdc.py $(CONSTRAINTS)
-	python3 scripts/handoff_sdc.py $(1) $$< $$@ --clocks $(call handoff_records_of,$(1))
+	python3 scripts/handoff_sdc.py $(call handoff_mode,$(1)) $$< $$@ --clocks $(call handoff_records_of,$(1))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 $(HANDOFF_WORK)/%_read.txt: $(HANDOFF)/xtc_%.sdc $(HANDOFF_SPEF) flow/handoff_modes.tcl

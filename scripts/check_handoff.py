@@ -73,6 +73,9 @@ MODES = ("func", "shift")
 # Period variables of the constraints, by clock
 PERIODS = {"clk": "core_period", "apb_clk": "apb_period"}
 
+# Settings that the views' SDC must take from the mode's constraints
+SETTINGS = ("core_period", "apb_period", "crossing_bound", "port_share")
+
 # Ports whose arcs and budgets the shift views must hold
 SCAN_PORTS = ("scan_en", "test_mode", "scan_in[*]", "scan_out[*]")
 
@@ -510,22 +513,67 @@ def first_entry(entries, name, mode):
     return None
 
 
-def constraint_numbers(folder, name):
+def mode_files(configuration, folder):
+    """Each mode's constraint file as the sign-off configuration names it, and the copy in folder that is read."""
+    files = {}
+    for entry in configuration.get("mode", []):
+        if entry.get("name") in MODES:
+            fail_if(len(entry.get("sdc", [])) != 1, f"the sign-off mode {entry['name']} has not exactly one constraint file")
+            named = entry["sdc"][0]
+            files[entry["name"]] = (named, os.path.join(folder, os.path.basename(named)))
+    missing = [mode for mode in MODES if mode not in files]
+    fail_if(missing, f"the sign-off configuration has no mode {' '.join(missing)}")
+    return files
+
+
+def read_constraints(path):
+    """A mode's constraint file, the name and text of the file that it sources, and both as one text."""
+    mode = open(path).read()
+    source = re.search(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$", mode, re.M)
+    fail_if(not source, f"{os.path.basename(path)} sources no shared constraints")
+    common = open(os.path.join(os.path.dirname(path), source.group(1))).read()
+    whole = mode[:source.start()] + common + mode[source.end():]
+    return mode, source.group(1), common, whole
+
+
+def sdc_settings(text):
+    """Values of SETTINGS once the text has run; a default under 'if {![info exists NAME]}' counts only where unset."""
+    values, guarded = {}, None
+    for line in text.splitlines():
+        guard = re.fullmatch(r"if \{!\[info exists (\w+)\]\} \{\s*", line)
+        if guard:
+            guarded = guard.group(1)
+            continue
+        if guarded and line.strip() == "}":
+            guarded = None
+            continue
+        found = re.fullmatch(r"(\s*)set (\w+) ([\d.]+)\s*", line)
+        if not found or found.group(2) not in SETTINGS:
+            continue
+        name, value = found.group(2), float(found.group(3))
+        if not found.group(1):
+            values[name] = value
+        elif guarded == name:
+            values.setdefault(name, value)
+    return values
+
+
+def constraint_numbers(path):
     """The numbers of one mode's constraints that the checks rest on."""
-    mode = open(os.path.join(folder, f"xtc_{name}.sdc")).read()
-    common = open(os.path.join(folder, "xtc_common.sdc")).read()
+    mode, common_name, common, _ = read_constraints(path)
+    name = os.path.basename(path)
     numbers = {}
     for variable in PERIODS.values():
         found = re.search(rf"^set {variable} ([\d.]+)", mode, re.M)
-        fail_if(not found, f"no {variable} in xtc_{name}.sdc")
+        fail_if(not found, f"no {variable} in {name}")
         numbers[variable] = float(found.group(1))
     for side in ("setup", "hold"):
         found = re.search(rf"^set_clock_uncertainty -{side} ([\d.]+) \[all_clocks\]", common, re.M)
-        fail_if(not found, f"no {side} uncertainty in xtc_common.sdc")
+        fail_if(not found, f"no {side} uncertainty in {common_name}")
         numbers[f"uncertainty_{side}"] = float(found.group(1))
     for side in ("early", "late"):
         found = re.search(rf"^set_timing_derate -{side} ([\d.]+) -cell_delay -net_delay\s*$", common, re.M)
-        fail_if(not found, f"no {side} derate in xtc_common.sdc")
+        fail_if(not found, f"no {side} derate in {common_name}")
         numbers[f"derate_{side}"] = float(found.group(1))
     # The mode's port_share, where it gives one, replaces the default budgets.
     share = re.search(r"^set port_share ([\d.]+)", mode, re.M)
@@ -536,11 +584,11 @@ def constraint_numbers(folder, name):
             numbers[variable] = numbers["port_share"] * numbers[PERIODS[clock]]
             continue
         found = re.search(rf"^\s*set {variable} ([\d.]+)", default_branch, re.M)
-        fail_if(not found, f"no {variable} in xtc_common.sdc")
+        fail_if(not found, f"no {variable} in {common_name}")
         numbers[variable] = float(found.group(1))
     share = re.search(r"^set scan_budget \[expr \{([\d.]+) \* \$core_period\}\]", common, re.M)
     apb_share = re.search(r"^set apb_scan_budget \[expr \{([\d.]+) \* \$apb_period\}\]", common, re.M)
-    fail_if(not share or not apb_share, "no scan budgets in xtc_common.sdc")
+    fail_if(not share or not apb_share, f"no scan budgets in {common_name}")
     numbers["scan_share"] = float(share.group(1))
     numbers["apb_scan_share"] = float(apb_share.group(1))
     loads = []
@@ -551,12 +599,12 @@ def constraint_numbers(folder, name):
             ports = re.fullmatch(r"\[get_ports \{(.+)\}\]", target.strip())
             fail_if(not ports, f"unread set_load target {target}")
             loads.append((ports.group(1).split(), float(value)))
-    fail_if(not loads, "no set_load in xtc_common.sdc")
+    fail_if(not loads, f"no set_load in {common_name}")
     numbers["loads"] = loads
     numbers["case"] = re.findall(r"^set_case_analysis \d \[get_ports (\S+?)\]", mode, re.M)
     numbers["clocks"] = {port: numbers[variable] for variable, port in
                          re.findall(r"^create_clock -name \S+ -period \$(\w+) \[get_ports (\S+?)\]", common, re.M)}
-    fail_if(not numbers["clocks"], "no create_clock in xtc_common.sdc")
+    fail_if(not numbers["clocks"], f"no create_clock in {common_name}")
     numbers["no_hold"] = sum((group.split() for group in
                               re.findall(r"^set_false_path -hold -from \[get_ports \{([^}]+)\}\]\s*$", common, re.M)), [])
     return numbers
@@ -794,6 +842,11 @@ def check_period(args):
     headroom = None
     for mode in MODES:
         numbers = args.numbers[mode]
+        for clock, period in sorted(numbers["clocks"].items()):
+            specified = first_entry(args.limits["timing"]["clock"], clock, mode)
+            if specified is None or abs(specified["period_ns"] * 1000 - period) > 0.05:
+                problems.append(f"the {mode} constraints give {clock} a period of {period:.1f} ps, the specification "
+                                + (f"{specified['period_ns'] * 1000:.1f} ps" if specified else "none"))
         for corner in CORNERS:
             name = model_name(mode, corner)
             try:
@@ -1048,7 +1101,8 @@ def check_sdc(args):
     for mode in MODES:
         path = os.path.join(args.views, f"xtc_{mode}.sdc")
         text = open(path).read()
-        fail_if(not re.match(r"# .*\n# Generated by scripts/\S+", text), f"{path}: the header names no generator")
+        header = re.match(r"# .*\n# Generated by scripts/\S+ from (\S+)", text)
+        fail_if(not header, f"{path}: the header names no generator")
         for pattern, what in ((r"^\s*source\b", "sources another file"), (r"at_mean_arrival|mean_clock_arrival", "calls sign-off's helpers"),
                               (r"info script|::env|/opt/", "refers to a path outside the views")):
             found = re.search(pattern, text, re.M)
@@ -1059,6 +1113,14 @@ def check_sdc(args):
             instance, _, pin = reference.rpartition("/")
             fail_if(instance not in instances or pin not in instances[instance][1],
                     f"xtc_{mode}.sdc: reference pin {reference} is not in the netlist")
+
+        # Periods and bounds of the sign-off configuration's constraints
+        named, constraints = args.mode_files[mode]
+        fail_if(header.group(1) != named, f"xtc_{mode}.sdc is written from {header.group(1)}, not from the sign-off mode's {named}")
+        ours, theirs = sdc_settings(text), sdc_settings(read_constraints(constraints)[3])
+        differing = [f"{name} {ours.get(name, 'unset')} where {named} sets {theirs.get(name, 'unset')}"
+                     for name in SETTINGS if ours.get(name) != theirs.get(name)]
+        fail_if(differing, f"xtc_{mode}.sdc sets " + "; ".join(differing))
 
         # Read back
         signoff = read_record(os.path.join(args.records, f"{mode}_signoff.txt"))
@@ -1091,8 +1153,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
     parser.add_argument("--records", help="folder of the timing sessions' records")
     parser.add_argument("--limits", default="signoff/xtc.limits.toml")
-    parser.add_argument("--signoff", default="signoff/xtc.toml", help="sign-off configuration, for its allowed unread inputs")
-    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--signoff", default="signoff/xtc.toml", help="sign-off configuration, for its modes' constraints and allowed unread inputs")
+    parser.add_argument("--constraints", default="constraints", help="folder of the constraint files that the sign-off modes name")
     parser.add_argument("--power-layer", default="M7")
     parser.add_argument("--blocked-layers", default="M1 M2 M3 M4 M5 M6 M7")
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks, of " + " ".join(CHECKS))
@@ -1125,10 +1187,12 @@ def main():
         args.def_data = read_def(args.def_file)
         if {"views", "spef", "sdc"} & wanted or timing & wanted:
             args.netlist_data = read_netlist(os.path.join(args.views, "xtc.v"))
-        if timing & wanted:
-            args.numbers = {mode: constraint_numbers(args.constraints, mode) for mode in MODES}
-            args.limits = read_limits(args.limits)
+        if "sdc" in wanted or timing & wanted:
             configuration = tomllib.load(open(args.signoff, "rb"))
+            args.mode_files = mode_files(configuration, args.constraints)
+        if timing & wanted:
+            args.numbers = {mode: constraint_numbers(args.mode_files[mode][1]) for mode in MODES}
+            args.limits = read_limits(args.limits)
             args.unread = sum((entry["names"] for entry in configuration.get("allow", []) if entry["what"] == "unread_input"), [])
     except Exception as error:
         report("inputs", False, f"could not be read ({type(error).__name__}: {error})")
