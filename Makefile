@@ -10,8 +10,12 @@
 #   make signoff              both revisions to GDS, their whole sign-off runs,
 #                             own checks and the pin comparison
 #   make handoff              hand-off views of both revisions
+#   make handoff-fast         hand-off views of the 1.55 GHz grade
+#   make signoff-fast         the grade to GDS, its whole sign-off run, own
+#                             checks and the pin comparison with revision B
 #
-# REVISION=B selects revision B for the stage targets (default A).
+# REVISION=B selects revision B for the stage targets (default A), and
+# REVISION=FAST the 1.55 GHz grade xtc_revb_fast in revision B's outline.
 #
 # A stage reruns only when the checksum of its inputs changes (scripts,
 # constraints, the database before it and its make variables).
@@ -29,6 +33,13 @@ PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # way only to the command line.
 REVISION ?= A
 SYNTH_BUILD := build/xtc
+# The released path: no grade, the released flow constraints
+FLOW_GRADE :=
+FLOW_SDC := constraints/xtc_flow.sdc
+GRADE_CONSTRAINTS :=
+GRADE_SCRIPTS :=
+PINS_TABLE :=
+SYNTH_EFFORT :=
 revision_value = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
 ifeq ($(REVISION),A)
 UTILIZATION := $(call revision_value,UTILIZATION,58)
@@ -40,13 +51,31 @@ UTILIZATION := $(call revision_value,UTILIZATION,64)
 CORE_OUTLINE := $(call revision_value,CORE_OUTLINE,0 11.34 583.2 116.64)
 BUILD := $(call revision_value,BUILD,build/xtc_revb)
 SIGNOFF_CONFIG := signoff/xtc_revb.toml
+else ifeq ($(REVISION),FAST)
+# The 1.55 GHz grade (xtc_revb_fast) in revision B's outline, with revision
+# B's pins taken from its final layout, synthesized from rtl/ at the grade's
+# period in its own build folder, and laid out with the grade's constraints
+# and the scripts of flow/fast/ at the stages' grade_hook points.
+UTILIZATION := $(call revision_value,UTILIZATION,64)
+CORE_OUTLINE := $(call revision_value,CORE_OUTLINE,0 11.34 583.2 116.64)
+BUILD := $(call revision_value,BUILD,build/xtc_revb_fast)
+SYNTH_BUILD := $(BUILD)
+SIGNOFF_CONFIG := signoff/xtc_revb_fast.toml
+FLOW_GRADE := fast
+FLOW_SDC := constraints/xtc_revb_fast_flow.sdc
+SYNTH_EFFORT := high
+GRADE_CONSTRAINTS := constraints/xtc_revb_fast_flow.sdc constraints/xtc_revb_fast_func.sdc constraints/xtc_revb_fast_shift.sdc
+GRADE_SCRIPTS := $(sort $(wildcard flow/fast/*.tcl))
+PINS_SOURCE := build/xtc_revb/final.odb
+PINS_TABLE := $(BUILD)/pins_revb.txt
 else
-$(error REVISION is A or B, not $(REVISION))
+$(error REVISION is A, B or FAST, not $(REVISION))
 endif
 NETLIST := $(SYNTH_BUILD)/synth/xtc.v
 # A metal revision is built beside its base.
 METAL_BUILD := $(BUILD)_metal
 export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM NETLIST
+export FLOW_GRADE FLOW_SDC PINS_TABLE
 
 include tools/tools.mk
 include tools/checks.mk
@@ -56,10 +85,14 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # Release 1.2's function, which the base layers carry: rtl/ with the files
 # that metal revision 1 changed taken from eco/base
 BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(file)))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS)
+# The released constraints; a grade adds its own and its hook scripts.
+CONSTRAINTS := constraints/xtc_common.sdc constraints/xtc_flow.sdc constraints/xtc_func.sdc constraints/xtc_shift.sdc \
+  $(GRADE_CONSTRAINTS)
+SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS) $(GRADE_SCRIPTS)
+# Synthesis takes the base's function for the revisions and rtl/ for a grade.
+SYNTH_RTL := $(if $(FLOW_GRADE),$(RTL),$(BASE_RTL))
 
-.PHONY: ci check-spares-metal check-masks handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
+.PHONY: ci signoff-fast check-spares-metal check-masks handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells clean FORCE
 all: gds
 
@@ -78,17 +111,17 @@ endef
 # Synthesis, in revision A's build folder for both revisions: the base's
 # function for the layout, and the function of rtl/ for the metal revision's
 # equivalence
-$(eval $(call stamp,synth,$(BASE_RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS),$(SYNTH_BUILD)))
+$(eval $(call stamp,synth,$(SYNTH_RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS)$(if $(SYNTH_EFFORT), SYNTH_EFFORT=$(SYNTH_EFFORT)),$(SYNTH_BUILD)))
 $(NETLIST): $(SYNTH_BUILD)/synth.sum
 	@mkdir -p $(@D)
-	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth,$(BASE_RTL))
+	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth,$(SYNTH_RTL),$(FLOW_SDC))
 synth: $(NETLIST)
 
 FUNCTION_NETLIST := $(SYNTH_BUILD)/synth_function/xtc.v
 $(eval $(call stamp,synth_function,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS),$(SYNTH_BUILD)))
 $(FUNCTION_NETLIST): $(SYNTH_BUILD)/synth_function.sum
 	@mkdir -p $(@D)
-	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth_function,$(RTL))
+	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth_function,$(RTL),$(FLOW_SDC))
 synth-function: $(FUNCTION_NETLIST)
 
 # Layout stages, each from the database before it
@@ -100,7 +133,17 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 $(1): $(BUILD)/$(1).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(NETLIST),UTILIZATION=$(UTILIZATION) CORE_OUTLINE=$(CORE_OUTLINE)))
+# A grade takes revision B's pins, by query of its final layout, into a table
+# that its floorplan reads.
+ifdef FLOW_GRADE
+$(eval $(call stamp,pins_revb,$(PINS_SOURCE) scripts/pin_query.tcl))
+$(PINS_TABLE): $(BUILD)/pins_revb.sum
+	PINS_DB=$(PINS_SOURCE) $(call run_layout,scripts/pin_query.tcl,$(BUILD)/pins_revb.log) || \
+	    { tail -5 $(BUILD)/pins_revb.log; rm -f $@; exit 1; }
+$(PINS_SOURCE):
+	env -u FLOW_GRADE -u FLOW_SDC -u PINS_TABLE $(MAKE) --no-print-directory REVISION=B final
+endif
+$(eval $(call layout_stage,floorplan,$(NETLIST) $(PINS_TABLE),UTILIZATION=$(UTILIZATION) CORE_OUTLINE=$(CORE_OUTLINE)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pin_access,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pin_access.odb))
@@ -143,6 +186,24 @@ $(BUILD)/reports/clock_tree_%.txt: $(BUILD)/%.odb scripts/clock_tree.tcl $(SETTI
 	@mkdir -p $(@D)
 	STAGE=$* $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/clock_tree_$*.log)
 $(BUILD)/reports/clock_tree_final.txt: $(BUILD)/eco.spef
+
+# Clock groups (ungated registers, gated branches, SRAMs) at every corner
+$(BUILD)/reports/clock_groups_%.txt: $(BUILD)/%.odb scripts/clock_groups.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	STAGE=$* $(call run_layout,scripts/clock_groups.tcl,$(BUILD)/clock_groups_$*.log)
+$(BUILD)/reports/clock_groups_final.txt: $(BUILD)/eco.spef
+
+# The 20 worst setup paths of a placed stage, with ideal clocks, and their boxes
+$(BUILD)/reports/path_boxes_%.txt: $(BUILD)/%.odb scripts/path_boxes.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	STAGE=$* $(call run_layout,scripts/path_boxes.tcl,$(BUILD)/path_boxes_$*.log)
+
+# A grade's records of placement and clock tree
+ifdef FLOW_GRADE
+place: $(BUILD)/reports/path_boxes_detail_place.txt $(BUILD)/reports/path_boxes_repair.txt
+cts: $(BUILD)/reports/clock_groups_cts.txt
+route: $(BUILD)/reports/clock_groups_final.txt
+endif
 
 # Routed instances by kind, against the synthesized netlist
 # Neither input is made from here, since that would run the flow.
@@ -208,7 +269,7 @@ SIGNOFF_FLAGS ?=
 signoff-revision: gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
-	$(MAKE) --no-print-directory check checks CHECK_RTL='$(BASE_RTL)' SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory check checks CHECK_RTL='$(SYNTH_RTL)' SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v || status=1; \
 	python3 scripts/flow_gate.py $(BUILD) signoff/pending || status=1; \
 	exit $$status
 
@@ -231,6 +292,15 @@ signoff-metal:
 	$(MAKE) --no-print-directory REVISION=B signoff-metal-revision || status=1; \
 	$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def || status=1; \
 	echo "make signoff-metal: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+# Sign-off of the grade, after revision B's layout that gives its pins
+signoff-fast:
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=B final || status=1; \
+	$(MAKE) --no-print-directory REVISION=FAST place signoff-revision || status=1; \
+	$(MAKE) --no-print-directory check-pins-fast check-design-file || status=1; \
+	echo "make signoff-fast: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 signoff:
@@ -267,9 +337,12 @@ check-spares-metal: $(METAL_BUILD)/final.odb scripts/check_spares.tcl
 
 # Continuous integration
 # Each step runs even after an earlier one failed, and the last line counts
-# them. After synthesis, revision B's layout and checks run in the background
-# beside revision A's, each with its own log, and the pin comparison waits
-# for both. The routed netlist feeds the scan and equivalence checks.
+# them. After synthesis, revision B's layout and checks and the grade's run in
+# the background beside revision A's, each with its own log, and the pin
+# comparison waits for all. The grade takes its pins from revision B's final
+# layout, so it waits on a lock that revision B's layout holds, and builds
+# that layout itself if it gets there first. The routed netlists feed the
+# scan and equivalence checks.
 CI_OUT ?= build/signoff
 CI_STEPS_A = \
 	"signoff run signoff/xtc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function" \
@@ -287,13 +360,25 @@ CI_STEPS_A = \
 	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECKS=build/xtc_metal/checks EQUIVALENCE_NETLIST=build/xtc_metal/final.v EQUIVALENCE_HINTS=build/xtc/synth_function/stages" \
 	"$(MAKE) --no-print-directory REVISION=A check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest check-masks-selftest"
 CI_STEPS_B = \
-	"$(MAKE) --no-print-directory REVISION=B gds" \
+	"flock build/revb.lock $(MAKE) --no-print-directory REVISION=B gds" \
 	"$(MAKE) --no-print-directory REVISION=B check" \
 	"python3 scripts/flow_gate.py build/xtc_revb signoff/pending" \
 	"signoff run signoff/xtc_revb.toml --only grid --out $(CI_OUT)/ci_grid_revb" \
 	"signoff run signoff/xtc_revb.toml --early build/xtc_revb/detail_place.def --out $(CI_OUT)/ci_early_revb" \
 	"$(MAKE) --no-print-directory REVISION=B metal" \
 	"$(MAKE) --no-print-directory REVISION=B base-check check-spares-metal check-masks"
+CI_STEPS_FAST = \
+	"$(MAKE) --no-print-directory REVISION=FAST synth" \
+	"flock build/revb.lock $(MAKE) --no-print-directory REVISION=B final" \
+	"$(MAKE) --no-print-directory REVISION=FAST place gds" \
+	"$(MAKE) --no-print-directory REVISION=FAST check" \
+	"python3 scripts/flow_gate.py build/xtc_revb_fast signoff/pending" \
+	"signoff run signoff/xtc_revb_fast.toml --only grid --out $(CI_OUT)/ci_grid_fast" \
+	"signoff run signoff/xtc_revb_fast.toml --early build/xtc_revb_fast/detail_place.def --out $(CI_OUT)/ci_early_fast" \
+	"$(MAKE) --no-print-directory check-pins-fast" \
+	"$(MAKE) --no-print-directory REVISION=FAST check-design-file check-design-file-selftest check-pins-fast-selftest" \
+	"$(MAKE) --no-print-directory REVISION=FAST check-scan SCAN_NETLIST=build/xtc_revb_fast/final.v" \
+	"$(MAKE) --no-print-directory REVISION=FAST check-equivalence EQUIVALENCE_NETLIST=build/xtc_revb_fast/final.v"
 CI_STEPS_AFTER = \
 	"$(MAKE) --no-print-directory check-pins" \
 	"$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def"
@@ -312,13 +397,18 @@ ci:
 	@$(MAKE) --no-print-directory synth || echo "synthesis failed"
 	@{ $(call ci_steps,$(CI_STEPS_B),$(CI_OUT)/ci_revb.count); } > $(CI_OUT)/ci_revb.log 2>&1 & \
 	revision_b=$$!; \
+	{ $(call ci_steps,$(CI_STEPS_FAST),$(CI_OUT)/ci_fast.count); } > $(CI_OUT)/ci_fast.log 2>&1 & \
+	grade=$$!; \
 	$(call ci_steps,$(CI_STEPS_A),$(CI_OUT)/ci_reva.count); \
 	wait $$revision_b; \
 	echo "== revision B (log $(CI_OUT)/ci_revb.log)"; \
 	grep -E '^(== |step failed|PASS|FAIL|SIGNOFF)' $(CI_OUT)/ci_revb.log; \
+	wait $$grade; \
+	echo "== grade xtc_revb_fast (log $(CI_OUT)/ci_fast.log)"; \
+	grep -E '^(== |step failed|PASS|FAIL|SIGNOFF)' $(CI_OUT)/ci_fast.log; \
 	$(call ci_steps,$(CI_STEPS_AFTER),$(CI_OUT)/ci_after.count); \
 	passed=0; failed=0; \
-	for count in $(CI_OUT)/ci_reva.count $(CI_OUT)/ci_revb.count $(CI_OUT)/ci_after.count; do \
+	for count in $(CI_OUT)/ci_reva.count $(CI_OUT)/ci_revb.count $(CI_OUT)/ci_fast.count $(CI_OUT)/ci_after.count; do \
 	    if [ -f $$count ]; then read p f < $$count; else p=0; f=1; echo "no step count in $$count"; fi; \
 	    passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \

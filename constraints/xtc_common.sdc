@@ -87,7 +87,10 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
 # Crossings between clk and apb_clk
 # Every crossing is bounded by one functional core period, also in scan shift.
-set crossing_bound 677.9
+# A speed grade's mode file sets the bound to its own period first.
+if {![info exists crossing_bound]} {
+    set crossing_bound 677.9
+}
 
 # The toggle request and its held address and data, and the APB side's reset
 # state, are synchronized or sampled only once settled in the core. We bound

@@ -28,6 +28,7 @@ proc median {values} {
 }
 
 set gathered_span [expr {40 * $dbu}]
+grade_hook gates
 set moved 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -75,7 +76,9 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+if {![grade_hook tree]} {
+    clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+}
 foreach inst $spare_flops {
     $inst setDoNotTouch 1
 }
@@ -124,31 +127,37 @@ foreach net [clock_leaves [[$block findBTerm clk] getNet]] {
     }
 }
 
-set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set index 0
-foreach pin $sram_pins {
-    lassign [$pin getAvgXY] found x y
-    set nearest inf
-    foreach leaf $leaves {
-        lassign $leaf driver leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set leaf_buffer $driver
+# A grade hangs the SRAMs on the tree by a hook of its own.
+if {![grade_hook sram_clock]} {
+    set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+    set index 0
+    foreach pin $sram_pins {
+        lassign [$pin getAvgXY] found x y
+        set nearest inf
+        foreach leaf $leaves {
+            lassign $leaf driver leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set leaf_buffer $driver
+            }
         }
+        set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "%s from above %s, %.1f um away" [[$pin getInst] getName] [$leaf_buffer getName] [expr {$nearest / double($dbu)}]]
+        incr index
     }
-    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s from above %s, %.1f um away" [[$pin getInst] getName] [$leaf_buffer getName] [expr {$nearest / double($dbu)}]]
-    incr index
 }
 detailed_placement
+
+# A grade's balancing of the built tree
+grade_hook balance
 
 # Port budgets from the built tree
 set ::clock_tree_built 1

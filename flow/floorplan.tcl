@@ -336,6 +336,9 @@ foreach side {west east} {
     puts "Region $side: $members instances"
 }
 
+# A grade's regions or blockages, derived from the SRAMs just placed
+grade_hook regions
+
 # Channel mouths
 # Pins crowd the open end of each shared channel, so global placement keeps
 # cells out of it (a soft blockage) to leave room for the wires that leave.
@@ -391,23 +394,26 @@ proc bus {name width} {
     return $bits
 }
 
-# Pixel streams, inside the band that both revisions keep
-place_edge [concat [bus pix_in_data 30] pix_in_valid pix_in_sof pix_in_eol pix_in_ready] west [um 37] [um 78]
-place_edge [concat [bus pix_out_data 30] pix_out_valid pix_out_sof pix_out_eol pix_out_ready] east [um 37] [um 78]
+# A grade places the pins of its own hook instead.
+if {![grade_hook pins]} {
+    # Pixel streams, inside the band that both revisions keep
+    place_edge [concat [bus pix_in_data 30] pix_in_valid pix_in_sof pix_in_eol pix_in_ready] west [um 37] [um 78]
+    place_edge [concat [bus pix_out_data 30] pix_out_valid pix_out_sof pix_out_eol pix_out_ready] east [um 37] [um 78]
 
-# Eye word at the west end of the north edge, clock in the middle
-place_edge [concat [bus eye_word 16] eye_valid] north [expr {$x0 + [um 4]}] [expr {$x0 + [um 20]}]
-place_edge clk north [expr {($x0 + $x1) / 2}] [expr {($x0 + $x1) / 2}]
+    # Eye word at the west end of the north edge, clock in the middle
+    place_edge [concat [bus eye_word 16] eye_valid] north [expr {$x0 + [um 4]}] [expr {$x0 + [um 20]}]
+    place_edge clk north [expr {($x0 + $x1) / 2}] [expr {($x0 + $x1) / 2}]
 
-# APB, resets and test ports along the south edge, west to east
-set south_west [concat rst_n apb_rst_n apb_clk apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \
-    [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr test_mode scan_en {scan_in[15]} {scan_out[15]}]
-place_edge $south_west south [expr {$x0 + [um 3]}] [expr {$x0 + [um 50]}]
-set chain_ports {}
-for {set chain 0} {$chain < 15} {incr chain} {
-    lappend chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    # APB, resets and test ports along the south edge, west to east
+    set south_west [concat rst_n apb_rst_n apb_clk apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \
+        [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr test_mode scan_en {scan_in[15]} {scan_out[15]}]
+    place_edge $south_west south [expr {$x0 + [um 3]}] [expr {$x0 + [um 50]}]
+    set chain_ports {}
+    for {set chain 0} {$chain < 15} {incr chain} {
+        lappend chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    place_edge $chain_ports south [expr {$x0 + [um 56]}] [expr {$x1 - [um 6]}]
 }
-place_edge $chain_ports south [expr {$x0 + [um 56]}] [expr {$x1 - [um 6]}]
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -2,7 +2,26 @@
 
 source tools/layout.tcl
 source flow/views.tcl
-set constraints constraints/xtc_flow.sdc
+
+# Speed grade
+# FLOW_GRADE names a grade whose scripts in flow/<grade>/ add to the stages at
+# their grade_hook points, and FLOW_SDC the flow constraints; both are unset
+# on the released path, whose commands the hooks leave as they are.
+set constraints [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/xtc_flow.sdc"}]
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+
+# Sources the grade's script for a hook point, at the global level, with
+# any further words in grade_words, and returns 1, or returns 0 where the
+# grade has none
+proc grade_hook {point args} {
+    global grade
+    if {$grade eq "" || ![file exists flow/$grade/$point.tcl]} {
+        return 0
+    }
+    set ::grade_words $args
+    uplevel #0 [list source flow/$grade/$point.tcl]
+    return 1
+}
 
 # Fast corner, for hold from the clock tree on. The SRAMs have one view, so
 # both corners share it.
@@ -29,6 +48,7 @@ proc load_stage {stage {timing constraints}} {
     source $platform/setRC.tcl
     set_dont_use $dont_use
     set_routing_layers -signal M2-M7 -clock M4-M7
+    grade_hook loaded $stage
 }
 
 # Stage databases timed at the slow and the fast corner
@@ -48,6 +68,7 @@ proc load_corners {stage} {
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use
     set_routing_layers -signal M2-M7 -clock M4-M7
+    grade_hook loaded $stage
 }
 
 # Timing summary and worst paths of a stage

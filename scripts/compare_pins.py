@@ -227,7 +227,7 @@ def edge_of(pin, die):
     return touched[0] if len(touched) == 1 else None
 
 
-def compare(reference, revision):
+def compare(reference, revision, exact=False):
     """Differences as (pin, text), and the count of signal pins on each edge."""
     units = reference.units
 
@@ -265,7 +265,7 @@ def compare(reference, revision):
         counts[edge] += 1
         new_edge = edge_of(new, revision.die)
 
-        if edge != "south":
+        if edge != "south" or exact:
             if new.shapes() != old.shapes():
                 differences.append((name, f"{edge} pin moved or changed, {' '.join(new.layers())} at {at(new)} "
                                           f"in the revision, {' '.join(old.layers())} at {at(old)} in the reference"))
@@ -300,6 +300,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="final DEF of the reference layout (revision A)")
     parser.add_argument("revision", help="final DEF of the revised layout (revision B)")
+    parser.add_argument("--exact", action="store_true",
+                        help="hold the south edge's pins in place too, as for a layout in the reference's slot")
     arguments = parser.parse_args()
 
     try:
@@ -309,7 +311,7 @@ def main():
         print(f"FAIL check-pins: {error}")
         return 2
 
-    differences, counts = compare(reference, revision)
+    differences, counts = compare(reference, revision, arguments.exact)
     for name, text in differences:
         print(f"FAIL pin {name}: {text}")
     if differences:
@@ -319,9 +321,10 @@ def main():
 
     supplies = sorted(name for name, pin in reference.pins.items() if pin.supply)
     signals = sum(counts.values())
+    south = "in place" if arguments.exact else f"in order on y = {revision.die[1] / revision.units:.3f}"
     print(f"PASS check-pins: {signals} signal pins kept (north {counts['north']}, west {counts['west']}, "
-          f"east {counts['east']} in place, south {counts['south']} in order on y = "
-          f"{revision.die[1] / revision.units:.3f}), supply pins {', '.join(supplies) or 'none'} in both")
+          f"east {counts['east']} in place, south {counts['south']} {south}), "
+          f"supply pins {', '.join(supplies) or 'none'} in both")
     return 0
 
 

@@ -36,7 +36,7 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
   $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins
+.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest
 .PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
@@ -159,6 +159,45 @@ check-pins-selftest:
 	@$(call pins_fault,pins_clk_moved,pin clk: north pin moved)
 	@$(call pins_fault,pins_south_swapped,pin scan_en: south pin [0-9]+ from the west)
 	@rm -f $(CHECKS)/selftest/pins/*.def
+
+# The grade against revision B: every pin in place on all four edges. The
+# self-test moves a south pin along its edge in a copy of revision B's
+# layout, which the comparison of revisions A and B lets pass and this one
+# must fail.
+PINS_GRADE_REFERENCE ?= build/xtc_revb/final.def
+PINS_GRADE ?= build/xtc_revb_fast/final.def
+
+check-pins-fast:
+	@python3 scripts/compare_pins.py --exact $(PINS_GRADE_REFERENCE) $(PINS_GRADE)
+
+check-pins-fast-selftest:
+	@mkdir -p $(CHECKS)/selftest/pins
+	@python3 tests/edit_pins.py $(PINS_GRADE_REFERENCE) tests/cases/pins_fast_south_moved.txt $(CHECKS)/selftest/pins/fast_south_moved.def
+	@python3 scripts/compare_pins.py --exact $(PINS_GRADE_REFERENCE) $(PINS_GRADE_REFERENCE) > $(CHECKS)/selftest/pins/fast_base.log 2>&1 || \
+	  { cat $(CHECKS)/selftest/pins/fast_base.log; echo "FAIL selftest check-pins-fast: revision B does not pass against itself"; exit 1; }
+	@python3 scripts/compare_pins.py $(PINS_GRADE_REFERENCE) $(CHECKS)/selftest/pins/fast_south_moved.def > $(CHECKS)/selftest/pins/fast_loose.log 2>&1 || \
+	  { cat $(CHECKS)/selftest/pins/fast_loose.log; echo "FAIL selftest check-pins-fast: the moved pin already fails without --exact"; exit 1; }
+	@python3 scripts/compare_pins.py --exact $(PINS_GRADE_REFERENCE) $(CHECKS)/selftest/pins/fast_south_moved.def > $(CHECKS)/selftest/pins/fast_south_moved.log 2>&1; \
+	  sh tests/expect_failure.sh check-pins-fast 'pin apb_paddr\[9\]: south pin moved' $$? $(CHECKS)/selftest/pins/fast_south_moved.log
+	@rm -f $(CHECKS)/selftest/pins/*.def
+
+# The grade's design file: design.json with clk at the grade's period and
+# the grade's flow constraints
+DESIGN_FILE_CHECK = python3 scripts/check_design_file.py design.json $(1) \
+  --sdc constraints/xtc_revb_fast_func.sdc --flow-sdc constraints/xtc_revb_fast_flow.sdc
+
+check-design-file:
+	@$(call DESIGN_FILE_CHECK,designs/xtc_revb_fast.json)
+
+check-design-file-selftest:
+	@mkdir -p $(CHECKS)/selftest/design_file
+	@for case in design_fast_period:period_ns design_fast_bench:bench; do \
+	  name=$${case%%:*}; pattern=$${case#*:}; copy=$(CHECKS)/selftest/design_file/$$name.json; \
+	  sed -f tests/cases/$$name.sed designs/xtc_revb_fast.json > $$copy; \
+	  if cmp -s $$copy designs/xtc_revb_fast.json; then echo "FAIL selftest $$name: the case changed nothing"; exit 1; fi; \
+	  $(call DESIGN_FILE_CHECK,$$copy) > $(CHECKS)/selftest/design_file/$$name.log 2>&1; \
+	  sh tests/expect_failure.sh $$name "$$pattern" $$? $(CHECKS)/selftest/design_file/$$name.log || exit 1; \
+	done
 
 # Cell breakdown of a copy of the routed database that holds a case's
 # instance of no kind
