@@ -5,9 +5,10 @@ Release 1.2 adds 24 islands of spare cells to the base layers of both
 revisions, for changes of the function that are later laid out on metal
 only. The RTL, the synthesized netlist, the testbench, the model,
 ``design.json``, the ports and the outlines are those of release 1.1. The
-layouts come from commit 1d55ed0. Release 1.2 is commit 6d5f150 on the branch
-``release-1.2``, which is 1d55ed0 with the sign-off figures of this run
-recorded in ``runs/signoff.csv``.
+layouts come from commit 1d55ed0. On main, release 1.2 is commit ec70662,
+which records the sign-off figures of this run in ``runs/signoff.csv``. The
+run itself recorded them in commit 6d5f150 on a branch ``release-1.2``,
+which never reached main, so that commit is not part of this repository.
 
 A clean checkout of 1d55ed0, with an empty build folder, synthesized once,
 built revision B's layout beside revision A's, and ran ``make signoff

@@ -1,13 +1,14 @@
-# Grade hook of the floorplan: each lane's iterations held east of its
+# Grade hook of the floorplan: each lane's datapath held east of its
 # line-buffer SRAMs and north of its kernel SRAMs
 #
 # In revision B the placer split an adder chain of lane 0's first iteration
 # across a line-buffer SRAM, and the INVx1 left to drive the wire round it
-# cost 65 ps. Here the iteration cells of each lane join a region of that
-# lane, an L that runs from the line buffers' east edge to the lane's east
-# end above the kernel SRAMs, and down to the south edge between the two SRAM
-# groups. The channels and the rows south of the line buffers keep the other
-# logic of the lane, the read-bus repeaters and the spare islands.
+# cost 65 ps. Here the iterations, degamma, tables and kernel-store logic of
+# each lane join a region of that lane, an L that runs from the line
+# buffers' east edge to the lane's east end above the kernel SRAMs, and down
+# to the south edge between the two SRAM groups. The window and the line
+# buffer's own logic take the rows south of the line buffers, whose channels
+# keep only repeaters and the spare islands.
 
 # Lane parts
 # Registers carry their lane and part (iteration, degamma, window_view and so
