@@ -230,7 +230,7 @@ endef
 # Both are told before the long run, and the first fails at once.
 define netlist_stamp
 if [ -f $(SYNTH_BUILD)/synth.sum ]; then \
-  grep -qx 'ITERATIONS=$(ITERATIONS)' $(SYNTH_BUILD)/synth.sum || \
+  grep -qE '^ITERATIONS=$(ITERATIONS)( |$$)' $(SYNTH_BUILD)/synth.sum || \
     { echo "FAIL check-equivalence: the netlist in $(SYNTH_BUILD) was synthesized at $$(grep -o 'ITERATIONS=[0-9]*' $(SYNTH_BUILD)/synth.sum), not ITERATIONS=$(ITERATIONS)"; exit 1; }; \
   grep ' rtl/' $(SYNTH_BUILD)/synth.sum | md5sum --quiet -c 2>/dev/null | sed -n 's/: FAILED$$/ changed since the synthesis in $(subst /,\/,$(SYNTH_BUILD))/p' | sed 's/^/note: /'; \
 fi
