@@ -488,6 +488,24 @@ detailed routing an ECO repairs setup at SS with 5 ps and hold at FF with
 cover the 4 to 6 ps by which flat chip timing can read hold inside a block
 worse than the block alone.
 
+Speed grade. The grade ``xtc_revb_fast`` runs ``clk`` at 645.1 ps
+(1.55 GHz) at SS, with every other requirement as above. It takes revision
+B's slot, so it keeps revision B's outline and every pin of revision B in
+place and layer. Its function is that of ``rtl/`` (metal revision 1), now
+synthesized at its own period in every layer. Its floorplan differs from
+revision B's in three ways. Each lane's iterations, degamma, tables and
+kernel-store logic are held through global placement to an L-shaped region
+east of the lane's line buffers and north of its kernel SRAMs, while the
+window and the line buffer's own logic take the rows south of the line
+buffers and the line buffers' wide channels keep only repeaters and the
+spare islands. The tree is built at 15 ps of skew, each SRAM is brought to
+the latency of the registers that write it, and early gated branches are
+padded to their unit's ungated registers, so that launch and capture within
+one unit lie within about 15 ps at SS. The ECO gives back SLVT cells that
+have ample slack, to hold the SLVT share at 30%. After uncertainty and
+setup, the ports keep about 330 ps (west), 295 ps (north) and 285 ps (east,
+from the mean clock arrival).
+
 Power. Standard-cell rails on M1 and M2 join M5 vertical, M6 horizontal and
 M7 vertical straps. The M7 straps are the block's power pins. The SRAMs get a
 macro grid of their own from M5. Static drop must stay within 3% per rail at

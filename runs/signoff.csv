@@ -13,20 +13,6 @@ xtc,setup_slack_ns,0.017201
 xtc,synth_cells,84748
 xtc,timed_endpoints,93244
 xtc,wire_length_um,761666
-xtc_revb,bench_pixels_per_cycle,1
-xtc_revb,cell_area_um2,17277.8
-xtc_revb,core_area_um2,61411
-xtc_revb,die_area_um2,61411
-xtc_revb,excepted_endpoints,340
-xtc_revb,exceptions,10
-xtc_revb,hold_slack_ns,0.008558
-xtc_revb,max_delays_ns,0.6779
-xtc_revb,period_ns,0.6779
-xtc_revb,power_mw,227.159
-xtc_revb,setup_slack_ns,0.004475
-xtc_revb,synth_cells,84748
-xtc_revb,timed_endpoints,93244
-xtc_revb,wire_length_um,830325
 xtc_metal,bench_pixels_per_cycle,1
 xtc_metal,cell_area_um2,17334.6
 xtc_metal,core_area_um2,68024.4
@@ -41,6 +27,34 @@ xtc_metal,setup_slack_ns,0.017201
 xtc_metal,synth_cells,86138
 xtc_metal,timed_endpoints,93248
 xtc_metal,wire_length_um,762061
+xtc_revb,bench_pixels_per_cycle,1
+xtc_revb,cell_area_um2,17277.8
+xtc_revb,core_area_um2,61411
+xtc_revb,die_area_um2,61411
+xtc_revb,excepted_endpoints,340
+xtc_revb,exceptions,10
+xtc_revb,hold_slack_ns,0.008558
+xtc_revb,max_delays_ns,0.6779
+xtc_revb,period_ns,0.6779
+xtc_revb,power_mw,227.159
+xtc_revb,setup_slack_ns,0.004475
+xtc_revb,synth_cells,84748
+xtc_revb,timed_endpoints,93244
+xtc_revb,wire_length_um,830325
+xtc_revb_fast,bench_pixels_per_cycle,1
+xtc_revb_fast,cell_area_um2,20268.4
+xtc_revb_fast,core_area_um2,61411
+xtc_revb_fast,die_area_um2,61411
+xtc_revb_fast,excepted_endpoints,340
+xtc_revb_fast,exceptions,10
+xtc_revb_fast,hold_slack_ns,0.006809
+xtc_revb_fast,max_delays_ns,0.6451
+xtc_revb_fast,period_ns,0.6451
+xtc_revb_fast,power_mw,240.841
+xtc_revb_fast,setup_slack_ns,0.01422
+xtc_revb_fast,synth_cells,88610
+xtc_revb_fast,timed_endpoints,93252
+xtc_revb_fast,wire_length_um,913083
 xtc_revb_metal,bench_pixels_per_cycle,1
 xtc_revb_metal,cell_area_um2,17277.8
 xtc_revb_metal,core_area_um2,61411
