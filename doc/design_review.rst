@@ -9,8 +9,10 @@ run that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
 from the second. Row 18 was found while the specification was written. Rows
 19 to 24 were found by reading revision A's repository and results,
 rows 25 to 28 by the review of the revision B plan, rows 29 to 33 by
-reading release 1.0's hand-off views and run records, and rows 34 to 38 by
-the review of the plan for spare cells and the metal-only change.
+reading release 1.0's hand-off views and run records, rows 34 to 38 by
+the review of the plan for spare cells and the metal-only change, and rows
+39 to 43 by the review of the plan for the 1.55 GHz grade in revision B's
+outline.
 
 The Status column says whether the covering test or run exists and passes at
 the commit that the README names. The bench runs are those of the sign-off
@@ -445,3 +447,61 @@ runs are recorded in runs/.
      - Release 1.3's record of those paths, and the ports item of the spare
        check.
      - passes (the tap costs 9.4 ps (A) and 15.6 ps (B) on the ``pix_in_ready`` port path, which keeps 160.8 and 148.7 ps; the flag has 182.8 and 145.4 ps of setup)
+
+   * - 39
+     - The grade's period and flow changes would reach the released bases:
+       synthesis reads the flow constraints that build release 1.2's base,
+       and revision B's metal sign-off reads the functional constraints, so
+       645.1 ps in either changes the base netlist or times the metal
+       revision at the wrong period. Regions or tree changes in the shared
+       scripts would move the bases' cells.
+     - high
+     - The grade has its own flow and mode constraints, which share only
+       ``xtc_common.sdc``, its own synthesis and build folder, and its
+       floorplan, placement, tree and ECO changes in ``flow/fast/``, which
+       the stages source at fixed hook points only when ``REVISION=FAST``.
+     - ``make base-check`` on both bases and the metal revisions' checks
+       (``check-spares-metal``, ``check-masks``) in CI on every commit.
+     - passes (both bases and both metal revisions match release 1.2's
+       checksums after the hooks went in)
+
+   * - 40
+     - The locked ``design.json`` gives ``clk`` at 677.9 ps, so the power
+       check would run the workload at a period 5% longer than the grade's
+       constraints, fail, and read the power 5% low.
+     - high
+     - The grade has ``designs/xtc_revb_fast.json``: ``design.json`` with
+       ``clk`` at 0.6451 ns and the grade's flow constraints.
+     - The grade's power and IR checks in sign-off, and ``make
+       check-design-file`` (with its self-test) in CI.
+     - passes (power 240.8 mW on the workload at 645.1 ps, IR drop 1.37%
+       on VDD; the design file check and its two planted faults)
+
+   * - 41
+     - Placed timing with ideal clocks hides the tree's spread, so a placed
+       -32 ps could become about -47 ps once a 15 ps spread is built.
+     - medium
+     - Two gates before routing: placed timing within -17 ps, and within
+       -32 ps after the tree with propagated clocks.
+     - The grade's placement and clock-tree records.
+     - passes (+21.3 ps placed after the repair before the tree, +9.8 ps
+       after the tree)
+
+   * - 42
+     - A crossing bound of one core period over a locked ``max_delay_ns`` of
+       0.645 would fail the sdc check in both modes.
+     - low
+     - The locked limit is 0.6451 ns, and the grade's mode files set the
+       crossing bound to 645.1 ps.
+     - The grade's sdc check.
+     - passes (23 of 23 items in both modes)
+
+   * - 43
+     - Port budgets at 645.1 ps were stated without uncertainty and setup:
+       about 330, 295 and 285 ps remain, not 375, 340 and 305.
+     - low
+     - The plan states 330, 295 and 285 ps before derate.
+     - The grade's port timing in sign-off and the hand-off budget check.
+     - passes (sign-off's port timing; the hand-off budget check's least
+       setup margin is 31.5 ps at SS, hold 12.4 ps at FF)
+
