@@ -340,3 +340,87 @@ file named in the last column.
      -
      -
      - 2026-12-23-metal-checks.rst
+   * - fast-synth
+     - 2
+     - the grade's synthesis at 645.1 ps: default effort 51 ps short by the
+       estimate, high effort 1 ps (used)
+     - -1 (estimate)
+     -
+     -
+     -
+     -
+     - 88,634
+     - 38,792
+     - 2026-12-24-speed-grade.rst
+   * - fast-p1 to p3
+     - 2
+     - detailed placement with lane regions: iterations and degamma only,
+       the datapath with the SRAMs counted, the datapath
+     - -445.4, -188.0, -184.8
+     - p3 -23,576
+     - p3 -8.7
+     -
+     -
+     -
+     -
+     - 2026-12-24-speed-grade.rst
+   * - fast-1
+     - 2
+     - GDS; high effort, price of speed 20, released tree; SLVT 33.4% over
+       the limit
+     - +14.0 (sign-off +13.9)
+     - 0
+     - +8.0 (sign-off +7.95)
+     -
+     - 0
+     - 13,376 hold buffers
+     -
+     - 2026-12-24-speed-grade.rst
+   * - fast-2
+     - 2
+     - routed; tree at 15 ps, SRAMs and branches balanced; sign-off failed
+       clock slew and IR drop (regions kept tree buffers out)
+     - +27.8
+     - 0
+     - +8.1
+     -
+     - 0
+     - 130,649 placed
+     -
+     - 2026-12-24-speed-grade.rst
+   * - fast-3
+     - 2
+     - routed; default price after the repair; -78.0 after the tree
+     - +9.8
+     - 0
+     - +8.1
+     -
+     - 0
+     - 114,668 placed
+     -
+     - 2026-12-24-speed-grade.rst
+   * - fast-4
+     - 2
+     - GDS; regions off after global placement, SLVT given back in the ECO;
+       whole sign-off in the working checkout: 29 passed, record had no
+       figures
+     - +14.3 (sign-off +14.2)
+     - 0
+     - +6.8 (sign-off FF +6.8)
+     -
+     - 0
+     - 129,167 placed
+     - 20,268 (cells)
+     - 2026-12-24-speed-grade.rst
+   * - release-1.4
+     - 2
+     - the grade from a clean clone of 4532cab, SIGNOFF PASS xtc_revb_fast
+       with release bars, own checks, pins, design file and hand-off views
+     - +14.3 (sign-off +14.2)
+     - 0
+     - +6.8 (sign-off FF +6.8)
+     -
+     - 0
+     - 129,167 placed
+     - 20,268 (cells)
+     - 2026-12-24-release-1.4.rst
