@@ -139,6 +139,15 @@ Picture
 checkout's final DEF, which equals this build's. The line buffers'
 wide channels hold only repeaters and the spare islands.
 
+Continuous integration
+----------------------
+
+CI (``.ci/run``) on a clean clone of b631a23, with an empty HOME, built both
+revisions, their metal revisions and the grade side by side and ended in
+``ci: 34 passed, 0 failed`` after 1,710 s, with up to 11.9 GB in
+``build/``. The grade waits for revision B's layout, whose pins it takes,
+and its layout and checks ended last.
+
 Not done
 --------
 

@@ -424,3 +424,15 @@ file named in the last column.
      - 129,167 placed
      - 20,268 (cells)
      - 2026-12-24-release-1.4.rst
+   * - ci-grade
+     - 2
+     - CI of b631a23 on a clean clone with an empty HOME: both revisions, their
+       metal revisions and the grade, 34 passed, 28 min 30 s, up to 11.9 GB
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24-release-1.4.rst
