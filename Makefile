@@ -182,13 +182,13 @@ $(BUILD)/reports/vt_share_%.txt: $(BUILD)/%.odb scripts/vt_share.tcl
 $(BUILD)/cts.odb: | $(BUILD)/reports/vt_share_repair.txt
 
 # Insertion delay and skew at every corner
-$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/%.odb scripts/clock_tree.tcl $(SETTINGS)
+$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/%.odb scripts/clock_tree.tcl scripts/clock_corners.tcl $(SETTINGS)
 	@mkdir -p $(@D)
 	STAGE=$* $(call run_layout,scripts/clock_tree.tcl,$(BUILD)/clock_tree_$*.log)
 $(BUILD)/reports/clock_tree_final.txt: $(BUILD)/eco.spef
 
 # Clock groups (ungated registers, gated branches, SRAMs) at every corner
-$(BUILD)/reports/clock_groups_%.txt: $(BUILD)/%.odb scripts/clock_groups.tcl $(SETTINGS)
+$(BUILD)/reports/clock_groups_%.txt: $(BUILD)/%.odb scripts/clock_groups.tcl scripts/clock_corners.tcl $(SETTINGS)
 	@mkdir -p $(@D)
 	STAGE=$* $(call run_layout,scripts/clock_groups.tcl,$(BUILD)/clock_groups_$*.log)
 $(BUILD)/reports/clock_groups_final.txt: $(BUILD)/eco.spef

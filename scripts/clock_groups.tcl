@@ -1,30 +1,8 @@
 # Insertion delay and spread of the clock groups of clk at the SS, TT and FF corners
 
-source flow/settings.tcl
-
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}]
-set corners {SS TT FF}
-
-define_corners {*}$corners
-read_db $build/$stage.odb
-foreach corner $corners {
-    foreach library [string map [list _SS_ _${corner}_] $libraries] {
-        read_liberty -corner $corner $library
-    }
-}
-set ::clock_tree_built 1
-read_sdc $constraints
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source scripts/clock_corners.tcl
 
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
-if {[$clock_net getWire] ne "NULL"} {
-    # The final stage only connects supplies, so the ECO's extraction serves.
-    read_spef $build/[expr {$stage eq "final" ? "eco" : $stage}].spef
-} else {
-    estimate_parasitics -placement
-}
 
 proc plain_name {object} {
     return [string map {\\ {}} [$object getName]]
