@@ -146,7 +146,9 @@ CI (``.ci/run``) on a clean clone of b631a23, with an empty HOME, built both
 revisions, their metal revisions and the grade side by side and ended in
 ``ci: 34 passed, 0 failed`` after 1,710 s, with up to 11.9 GB in
 ``build/``. The grade waits for revision B's layout, whose pins it takes,
-and its layout and checks ended last.
+and its layout and checks ended last. After the clock reports' set-up was
+shared (1e72a06), CI on a clean clone of that commit passed the same 34
+steps in 1,756 s, with up to 12.0 GB.
 
 Not done
 --------

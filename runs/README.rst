@@ -436,3 +436,15 @@ file named in the last column.
      -
      -
      - 2026-12-24-release-1.4.rst
+   * - ci-clock-corners
+     - 2
+     - CI of 1e72a06 (the clock reports' shared set-up) on a clean clone with
+       an empty HOME, 34 passed, 29 min 16 s, up to 12.0 GB
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24-release-1.4.rst
