@@ -143,7 +143,7 @@ $(PINS_TABLE): $(BUILD)/pins_revb.sum
 $(PINS_SOURCE):
 	env -u FLOW_GRADE -u FLOW_SDC -u PINS_TABLE $(MAKE) --no-print-directory REVISION=B final
 endif
-$(eval $(call layout_stage,floorplan,$(NETLIST) $(PINS_TABLE),UTILIZATION=$(UTILIZATION) CORE_OUTLINE=$(CORE_OUTLINE)))
+$(eval $(call layout_stage,floorplan,$(NETLIST) $(PINS_TABLE) flow/neighbour_vote.tcl,UTILIZATION=$(UTILIZATION) CORE_OUTLINE=$(CORE_OUTLINE)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pin_access,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pin_access.odb))
@@ -162,7 +162,8 @@ place: report
 
 # Repair, clock tree and routing
 $(eval $(call layout_stage,repair,$(BUILD)/detail_place.odb))
-$(eval $(call layout_stage,cts,$(BUILD)/repair.odb))
+# The grade's balance hook sources the clock walk.
+$(eval $(call layout_stage,cts,$(BUILD)/repair.odb $(if $(FLOW_GRADE),flow/clock_walk.tcl)))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route.odb))
 
@@ -188,7 +189,7 @@ $(BUILD)/reports/clock_tree_%.txt: $(BUILD)/%.odb scripts/clock_tree.tcl scripts
 $(BUILD)/reports/clock_tree_final.txt: $(BUILD)/eco.spef
 
 # Clock groups (ungated registers, gated branches, SRAMs) at every corner
-$(BUILD)/reports/clock_groups_%.txt: $(BUILD)/%.odb scripts/clock_groups.tcl scripts/clock_corners.tcl $(SETTINGS)
+$(BUILD)/reports/clock_groups_%.txt: $(BUILD)/%.odb scripts/clock_groups.tcl scripts/clock_corners.tcl flow/clock_walk.tcl $(SETTINGS)
 	@mkdir -p $(@D)
 	STAGE=$* $(call run_layout,scripts/clock_groups.tcl,$(BUILD)/clock_groups_$*.log)
 $(BUILD)/reports/clock_groups_final.txt: $(BUILD)/eco.spef

@@ -1,6 +1,7 @@
 # Floorplan: outline, rows, tracks, SRAMs, pins and taps
 
 source flow/settings.tcl
+source flow/neighbour_vote.tcl
 
 foreach lef $lefs {
     read_lef $lef
@@ -174,38 +175,7 @@ foreach inst [$block getInsts] {
     }
     set neighbours($id) $near
 }
-for {set round 0} {$round < 8} {incr round} {
-    set changed 0
-    foreach inst $gates {
-        set id [$inst getId]
-        if {[info exists unit($id)]} {
-            continue
-        }
-        array unset votes
-        foreach other $neighbours($id) {
-            if {[string match port:* $other]} {
-                incr votes([string range $other 5 end])
-            } elseif {$other != $id && [info exists unit($other)]} {
-                incr votes($unit($other))
-            }
-        }
-        set best ""
-        set most 0
-        foreach {name count} [array get votes] {
-            if {$count > $most} {
-                set best $name
-                set most $count
-            }
-        }
-        if {$best ne ""} {
-            set unit($id) $best
-            incr changed
-        }
-    }
-    if {!$changed} {
-        break
-    }
-}
+neighbour_vote $gates neighbours unit 1
 
 set strip_area(west) 0.0
 set strip_area(east) 0.0

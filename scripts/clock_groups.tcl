@@ -1,98 +1,25 @@
 # Insertion delay and spread of the clock groups of clk at the SS, TT and FF corners
 
 source scripts/clock_corners.tcl
+source flow/clock_walk.tcl
 
 set block [ord::get_db_block]
 
-proc plain_name {object} {
-    return [string map {\\ {}} [$object getName]]
-}
-
-# Buffers and inverters are cells with one signal input and one output
-proc repeater {master} {
-    global repeaters
-    set name [$master getName]
-    if {![info exists repeaters($name)]} {
-        set inputs 0
-        set outputs 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] in {POWER GROUND}} {
-                continue
-            }
-            switch [$mterm getIoType] {
-                INPUT {incr inputs}
-                OUTPUT {incr outputs}
-            }
-        }
-        set repeaters($name) [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}]
-    }
-    return $repeaters($name)
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
 # Clock tree from the port
-# Every net below clk takes the nearest clock gate above it, or none on the
-# ungated trunk. The walk stops at any other cell, so that registers behind
-# logic are left unmarked and stop the script below.
+# Every sink takes the nearest clock gate above it, or none on the ungated
+# trunk. Registers behind logic are left unmarked and stop the script below.
 array set branch_of {}
-array set gate_of_net [list [$clock_net getId] {}]
 set nested 0
-set nets [list $clock_net]
-while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-        set gate $gate_of_net([$net getId])
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-                set below [plain_name $inst]
-                if {$gate ne ""} {
-                    incr nested
-                }
-            } elseif {[repeater $master]} {
-                set below $gate
-            } else {
-                if {[$master isSequential] || [$master isBlock]} {
-                    set branch_of([plain_name $inst]) $gate
-                }
-                continue
-            }
-            set out [output_net $inst]
-            if {$out ne "NULL" && ![info exists gate_of_net([$out getId])]} {
-                set gate_of_net([$out getId]) $below
-                lappend next $out
-            }
+foreach sink [clock_sinks $clock_net] {
+    lassign $sink iterm gate kind
+    set gate [expr {$gate eq "" ? "" : [plain_name $gate]}]
+    if {$kind eq "gate"} {
+        if {$gate ne ""} {
+            incr nested
         }
+    } else {
+        set branch_of([plain_name [$iterm getInst]]) $gate
     }
-    set nets $next
-}
-
-# Units by instance name
-# Spare flops are one unit, since each stands alone.
-proc unit_of {name} {
-    if {[regexp {^lanes\[(\d+)\]\.lane\.iteration\[(\d+)\]} $name -> lane iteration]} {
-        return "lane $lane iteration $iteration"
-    }
-    if {[regexp {^lanes\[(\d+)\]\.(lane\.)?(?:u_)?([^.\[$]+)} $name -> lane - part]} {
-        return "lane $lane $part"
-    }
-    if {[string match spare_* $name]} {
-        return spares
-    }
-    regexp {^[^.\[$]+} $name first
-    return $first
 }
 
 # Sinks of clk
@@ -145,10 +72,6 @@ proc figures {values} {
     return [list [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 }
 
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 proc latencies {corner names} {
     global latency
     set values {}
@@ -197,60 +120,17 @@ proc unit_mean {unit} {
     return [mean [latencies SS [dict get $unit_ungated $unit]]]
 }
 
-# Registers that write each SRAM
-# Each input pin is followed back through logic to the registers that launch
-# it. Buffers and inverters are passed without counting a level, since
-# repair adds them freely.
+# Registers that write each SRAM, of those that clk clocks
 set logic_levels 6
 proc writers {macro} {
     global logic_levels pin_of
     set found {}
-    set seen {}
-    set nets {}
-    foreach iterm [$macro getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
+    foreach inst [sram_writers $macro $logic_levels] {
+        if {[info exists pin_of([plain_name $inst])]} {
+            lappend found [plain_name $inst]
         }
     }
-    for {set level 0} {$level <= $logic_levels && [llength $nets]} {incr level} {
-        set next {}
-        while {[llength $nets]} {
-            set net [lindex $nets end]
-            set nets [lrange $nets 0 end-1]
-            if {[dict exists $seen [$net getId]]} {
-                continue
-            }
-            dict set seen [$net getId] 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {[$master isBlock]} {
-                    continue
-                }
-                if {[$master isSequential]} {
-                    if {[info exists pin_of([plain_name $inst])]} {
-                        dict set found [plain_name $inst] 1
-                    }
-                    continue
-                }
-                set same [repeater $master]
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                        if {$same} {
-                            lappend nets [$input getNet]
-                        } else {
-                            lappend next [$input getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return [dict keys $found]
+    return $found
 }
 
 # Report
@@ -335,17 +215,25 @@ foreach row $ranked {
 }
 
 puts $report ""
-puts $report "SRAMs at SS against the clk registers that drive their inputs within $logic_levels logic levels (difference, SRAM latency less the writers' mean)"
+puts $report "SRAMs at each corner against the clk registers that drive their inputs within $logic_levels logic levels (difference, SRAM latency less the writers' mean)"
 set width [tcl::mathfunc::max 4 {*}[lmap name $srams {string length $name}]]
-puts $report [format "%-${width}s %8s %7s %8s %8s %8s %10s" SRAM latency writers min mean max difference]
+set header [format "%-${width}s %7s" SRAM writers]
+foreach corner $corners {
+    append header [format " %11s %8s %13s" "$corner latency" "$corner mean" "$corner difference"]
+}
+puts $report $header
 foreach name [lsort -dictionary $srams] {
     set sources [writers [dict get $macros $name]]
-    if {![llength $sources]} {
-        puts $report [format "%-${width}s %8.1f %7d %8s %8s %8s %10s" $name $latency(SS,$name) 0 - - - -]
-        continue
+    set row [format "%-${width}s %7d" $name [llength $sources]]
+    foreach corner $corners {
+        if {![llength $sources]} {
+            append row [format " %11.1f %8s %13s" $latency($corner,$name) - -]
+            continue
+        }
+        set average [lindex [figures [latencies $corner $sources]] 1]
+        append row [format " %11.1f %8.1f %13.1f" $latency($corner,$name) $average [expr {$latency($corner,$name) - $average}]]
     }
-    lassign [figures [latencies SS $sources]] low average high
-    puts $report [format "%-${width}s %8.1f %7d %8.1f %8.1f %8.1f %10.1f" $name $latency(SS,$name) [llength $sources] $low $average $high [expr {$latency(SS,$name) - $average}]]
+    puts $report $row
 }
 close $report
 puts [exec cat $build/reports/clock_groups_$stage.txt]

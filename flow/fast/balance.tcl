@@ -11,6 +11,8 @@
 # the tree and is then padded; a late branch stays, since raising a gate
 # loads the net above it and moves every other sink there.
 
+source flow/clock_walk.tcl
+
 set ::clock_tree_built 1
 read_sdc $constraints
 estimate_parasitics -placement
@@ -31,109 +33,30 @@ proc pin_latency {iterm} {
     return [expr {($early + $late) / 2.0}]
 }
 
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc is_repeater {inst} {
-    return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
-}
-
-# Unit of a register, from its name
-proc unit_name {name} {
-    set name [string map {\\ {}} $name]
-    if {[regexp {^lanes\[(\d)\]\.lane\.iteration\[(\d)\]} $name -> lane iteration]} {
-        return "lane$lane iteration$iteration"
-    }
-    if {[regexp {^lanes\[(\d)\]\.(lane\.)?([A-Za-z_]+)} $name -> lane inner part]} {
-        return "lane$lane [regsub {^u_} $part {}]"
-    }
-    regexp {^([A-Za-z_]+)} $name -> part
-    return [regsub {^u_} $part {}]
-}
-
 # Clock sinks of clk: each register with its gate (or none), the gates and
-# the SRAMs, found by walking the tree from the port
-proc clock_sinks {} {
+# the SRAMs
+proc sort_sinks {} {
     global block registers gates srams
     set registers {}
     set gates {}
     set srams {}
-    set pending [list [list [[$block findBTerm clk] getNet] ""]]
-    while {[llength $pending]} {
-        lassign [lindex $pending 0] net gate
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
+    foreach sink [clock_sinks [[$block findBTerm clk] getNet]] {
+        lassign $sink iterm gate kind
+        switch $kind {
+            gate {
+                dict set gates [$iterm getInst] {}
             }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-                lappend srams $iterm
-            } elseif {[string match ICG* [$master getName]]} {
-                if {[[$iterm getMTerm] getName] ne "CLK"} {
-                    continue
-                }
-                dict set gates $inst {}
-                lappend pending [list [[$inst findITerm GCLK] getNet] $inst]
-            } elseif {[$master isSequential]} {
+            register {
                 lappend registers [list $iterm $gate]
                 if {$gate ne ""} {
                     dict lappend gates $gate $iterm
                 }
-            } elseif {[is_repeater $inst]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [list [$output getNet] $gate]
-                    }
-                }
+            }
+            sram {
+                lappend srams $iterm
             }
         }
     }
-}
-
-# Clock registers that drive an SRAM's inputs within six levels of logic
-proc sram_writers {sram} {
-    set writers {}
-    set seen {}
-    set pending {}
-    foreach iterm [$sram getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-            lappend pending [list [$iterm getNet] 0]
-        }
-    }
-    while {[llength $pending]} {
-        lassign [lindex $pending 0] net depth
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getId]] || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        dict set seen [$net getId] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isSequential] && ![$master isBlock]} {
-                set clock [$inst findITerm CLK]
-                if {$clock ne "NULL"} {
-                    dict set writers [$inst getId] $clock
-                }
-            } elseif {![$master isBlock]} {
-                set next [expr {[is_repeater $inst] ? $depth : $depth + 1}]
-                if {$next <= 6} {
-                    foreach input [$inst getITerms] {
-                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                            lappend pending [list [$input getNet] $next]
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return [dict values $writers]
 }
 
 # Delay in front of a clock pin: count buffers in a row, placed at the pin
@@ -178,7 +101,7 @@ proc raise_pin {iterm} {
 # legalizes the new buffers.
 array unset unit_target
 for {set round 1} {$round <= 8} {incr round} {
-    clock_sinks
+    sort_sinks
     array unset latency
     foreach entry $registers {
         set latency([lindex $entry 0]) [pin_latency [lindex $entry 0]]
@@ -190,7 +113,7 @@ for {set round 1} {$round <= 8} {incr round} {
     array unset branch_means
     foreach entry $registers {
         lassign $entry iterm gate
-        set unit [unit_name [[$iterm getInst] getName]]
+        set unit [unit_of [plain_name [$iterm getInst]]]
         if {$gate eq ""} {
             lappend ungated($unit) $latency($iterm)
         }
@@ -203,7 +126,7 @@ for {set round 1} {$round <= 8} {incr round} {
         set units {}
         set values {}
         foreach iterm $iterms {
-            dict incr units [unit_name [[$iterm getInst] getName]]
+            dict incr units [unit_of [plain_name [$iterm getInst]]]
             lappend values $latency($iterm)
         }
         set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $units] 0]
@@ -238,7 +161,12 @@ for {set round 1} {$round <= 8} {incr round} {
     # SRAMs against their writers' mean
     set sram_worst 0.0
     foreach pin $srams {
-        set writers [sram_writers [$pin getInst]]
+        set writers {}
+        foreach writer [sram_writers [$pin getInst] 6] {
+            if {[$writer findITerm CLK] ne "NULL"} {
+                lappend writers [$writer findITerm CLK]
+            }
+        }
         if {![llength $writers]} {
             error "no writers found for [[$pin getInst] getName]"
         }

@@ -10,6 +10,8 @@
 # buffer's own logic take the rows south of the line buffers, whose channels
 # keep only repeaters and the spare islands.
 
+source flow/neighbour_vote.tcl
+
 # Lane parts
 # Registers carry their lane and part (iteration, degamma, window_view and so
 # on) in their names, and each gate of a lane joins the part that most of its
@@ -27,36 +29,14 @@ foreach inst [$block getInsts] {
         set lane_part($id) $unit($id)
     }
 }
-for {set round 0} {$round < 8} {incr round} {
-    set changed 0
-    foreach inst $gates {
-        set id [$inst getId]
-        if {[info exists lane_part($id)] || ![info exists unit($id)] || ![string match lane* $unit($id)]} {
-            continue
-        }
-        array unset votes
-        foreach other $neighbours($id) {
-            if {![string match port:* $other] && $other != $id && [info exists lane_part($other)]} {
-                incr votes($lane_part($other))
-            }
-        }
-        set best ""
-        set most 0
-        foreach {name count} [array get votes] {
-            if {$count > $most} {
-                set best $name
-                set most $count
-            }
-        }
-        if {$best ne ""} {
-            set lane_part($id) $best
-            incr changed
-        }
-    }
-    if {!$changed} {
-        break
+set lane_gates {}
+foreach inst $gates {
+    set id [$inst getId]
+    if {[info exists unit($id)] && [string match lane* $unit($id)]} {
+        lappend lane_gates $inst
     }
 }
+neighbour_vote $lane_gates neighbours lane_part 0
 
 array set part_area {}
 foreach inst [$block getInsts] {
