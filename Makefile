@@ -93,7 +93,7 @@ SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS) $(G
 SYNTH_RTL := $(if $(FLOW_GRADE),$(RTL),$(BASE_RTL))
 
 .PHONY: ci signoff-fast check-spares-metal check-masks handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
-	repair cts global_route detail_route eco final route gds signoff picture check report-cells clean FORCE
+	repair cts global_route detail_route eco final route gds signoff picture check report-cells measure clean FORCE
 all: gds
 
 # Checksum stamps
@@ -216,6 +216,34 @@ report-cells:
 	@$(call run_layout,scripts/cell_kinds.tcl,$(BUILD)/cell_kinds.log) || \
 	    { cat $(BUILD)/reports/cell_kinds.txt 2>/dev/null || tail -5 $(BUILD)/cell_kinds.log; exit 1; }
 	@cat $(BUILD)/reports/cell_kinds.txt
+
+# Where the final layout spends area and power: hold buffers by class, SLVT
+# cells by the stage that made them, workload power by group and the SRAMs'
+# slack. MEASURE_BUILD is the layout's build folder and MEASURE_POWER the
+# sign-off's power folder, with its report.json one folder up. Neither is
+# made from here.
+MEASURE_BUILD ?= $(BUILD)
+MEASURE_POWER ?= build/signoff/$(notdir $(BUILD))/power
+MEASURE_SDC ?= $(or $(filter %_func.sdc,$(GRADE_CONSTRAINTS)),constraints/xtc_func.sdc)
+MEASURE_REPORTS = $(MEASURE_BUILD)/reports
+MEASURE_SCRIPTS = \
+	"hold scripts/measure_hold.py $(MEASURE_BUILD)/final.def" \
+	"vt scripts/measure_vt.py $(MEASURE_BUILD)" \
+	"power scripts/measure_power.py $(MEASURE_POWER) $(MEASURE_BUILD)/final.def"
+
+measure:
+	@mkdir -p $(MEASURE_REPORTS); status=0; \
+	for item in $(MEASURE_SCRIPTS); do \
+	    set -- $$item; report=$(MEASURE_REPORTS)/measure_$$1.txt; shift; rm -f $$report.failed; \
+	    python3 "$$@" > $$report 2>&1 || { status=1; mv $$report $$report.failed; report=$$report.failed; }; \
+	    cat $$report; echo; \
+	done; \
+	rm -f $(MEASURE_REPORTS)/measure_sram_slack.txt; \
+	BUILD=$(MEASURE_BUILD) MEASURE_SDC=$(MEASURE_SDC) \
+	  $(call run_layout,scripts/sram_slack.tcl,$(MEASURE_BUILD)/measure_sram_slack.log) && \
+	  cat $(MEASURE_REPORTS)/measure_sram_slack.txt || \
+	  { grep '^FAIL' $(MEASURE_BUILD)/measure_sram_slack.log || tail -5 $(MEASURE_BUILD)/measure_sram_slack.log; status=1; }; \
+	exit $$status
 
 cts: $(BUILD)/reports/clock_tree_cts.txt
 route: cts final $(BUILD)/reports/vt_share_final.txt $(BUILD)/reports/clock_tree_final.txt

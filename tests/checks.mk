@@ -36,7 +36,8 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
   $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest
+.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest \
+	measure-selftest
 .PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
@@ -198,6 +199,60 @@ check-design-file-selftest:
 	  $(call DESIGN_FILE_CHECK,$$copy) > $(CHECKS)/selftest/design_file/$$name.log 2>&1; \
 	  sh tests/expect_failure.sh $$name "$$pattern" $$? $(CHECKS)/selftest/design_file/$$name.log || exit 1; \
 	done
+
+# Measurements of a layout on planted faults: copies of its final DEF or of
+# the sign-off's instance power with a case's edit (tests/cases/measure_*.sed),
+# and folders of links to its files less those that a case names
+# (tests/cases/measure_*.txt). The power of the layout as it is must pass
+# first, so that a cross-check that fails on everything is not taken for one
+# that finds the fault.
+MEASURE_SELFTEST = $(CHECKS)/selftest/measure
+MEASURE_REPORT_JSON = $(dir $(MEASURE_POWER))report.json
+
+# Copy of a file with a case's edit: case, file, folder
+define measure_copy
+sed -f tests/cases/$(1).sed $(2) > $(3)/$(notdir $(2)) && \
+if cmp -s $(2) $(3)/$(notdir $(2)); then echo "FAIL selftest $(1): the case changed nothing"; exit 1; fi
+endef
+
+# Folder of links to the layout's views less the case's files: case
+define measure_links
+mkdir -p $(MEASURE_SELFTEST)/$(1)/reports && \
+for file in $(abspath $(wildcard $(MEASURE_BUILD)/*.def $(MEASURE_BUILD)/final.odb $(MEASURE_BUILD)/eco.spef)); do \
+    grep -qx "$$(basename $$file)" tests/cases/$(1).txt || ln -s $$file $(MEASURE_SELFTEST)/$(1)/; \
+done
+endef
+
+# Verdict on a case's log: case, check name, exit status
+define measure_verdict
+sh tests/expect_failure.sh "$(2) $(1)" "$$(sed -n 's/^# expect: //p' tests/cases/$(1).*)" $(3) $(MEASURE_SELFTEST)/$(1).log
+endef
+
+measure-selftest:
+	@rm -rf $(MEASURE_SELFTEST) && mkdir -p $(MEASURE_SELFTEST)/power
+	@python3 scripts/measure_power.py $(MEASURE_POWER) $(MEASURE_BUILD)/final.def > $(MEASURE_SELFTEST)/base.log 2>&1 || \
+	  { cat $(MEASURE_SELFTEST)/base.log; echo "FAIL selftest measure: the power of $(MEASURE_BUILD) does not pass as it is"; exit 1; }
+	@$(call measure_copy,measure_net_line,$(MEASURE_BUILD)/final.def,$(MEASURE_SELFTEST))
+	@python3 scripts/measure_hold.py $(MEASURE_SELFTEST)/final.def > $(MEASURE_SELFTEST)/measure_net_line.log 2>&1; \
+	  $(call measure_verdict,measure_net_line,measure-hold,$$?)
+	@$(call measure_copy,measure_clock_net,$(MEASURE_BUILD)/final.def,$(MEASURE_SELFTEST))
+	@python3 scripts/measure_power.py $(MEASURE_POWER) $(MEASURE_SELFTEST)/final.def > $(MEASURE_SELFTEST)/measure_clock_net.log 2>&1; \
+	  $(call measure_verdict,measure_clock_net,measure-power,$$?)
+	@rm -f $(MEASURE_SELFTEST)/final.def
+	@for case in measure_power_total measure_power_line measure_power_instance measure_power_missing; do \
+	    $(call measure_copy,$$case,$(MEASURE_POWER)/instances.tsv,$(MEASURE_SELFTEST)/power); \
+	    python3 scripts/measure_power.py $(MEASURE_SELFTEST)/power $(MEASURE_BUILD)/final.def --report $(MEASURE_REPORT_JSON) \
+	      > $(MEASURE_SELFTEST)/$$case.log 2>&1; \
+	    $(call measure_verdict,$$case,measure-power,$$?) || exit 1; \
+	done
+	@rm -f $(MEASURE_SELFTEST)/power/instances.tsv
+	@$(call measure_links,measure_stage_missing)
+	@python3 scripts/measure_vt.py $(MEASURE_SELFTEST)/measure_stage_missing > $(MEASURE_SELFTEST)/measure_stage_missing.log 2>&1; \
+	  $(call measure_verdict,measure_stage_missing,measure-vt,$$?)
+	@$(call measure_links,measure_spef_missing)
+	@BUILD=$(MEASURE_SELFTEST)/measure_spef_missing MEASURE_SDC=$(MEASURE_SDC) \
+	  $(call run_layout,scripts/sram_slack.tcl,$(MEASURE_SELFTEST)/measure_spef_missing.log); \
+	  $(call measure_verdict,measure_spef_missing,measure-sram-slack,$$?)
 
 # Cell breakdown of a copy of the routed database that holds a case's
 # instance of no kind
