@@ -480,10 +480,29 @@ handoff:
 # take the hand-off views' driverless copy of the functional constraints. The
 # default paths are those of revision A's release 1.0 layout; the rebuilt
 # layouts have lists of their own in tests/cases.
+# A grade is timed with its own constraints and paths. Its flow session loads
+# both corners through the stages' load_corners, as the post-route ECO does,
+# and times each path at the corner of the set-up; shift-mode hold takes the
+# grade's shift constraints.
 CORRELATION_BUILD ?= $(BUILD)
-CORRELATION_PATHS ?= tests/cases/correlation_paths.txt
-CORRELATION_MODEL_SDC := $(HANDOFF_WORK)/model/xtc_func.sdc
+CORRELATION_MODEL_SDC := $(HANDOFF_WORK)/model/xtc_$(call handoff_mode,func).sdc
 CORRELATION_OUT := $(CORRELATION_BUILD)/correlation
+ifdef FLOW_GRADE
+CORRELATION_PATHS ?= tests/cases/correlation_paths_$(FLOW_GRADE).txt
+CORRELATION_FUNC_SDC := $(filter %_func.sdc,$(GRADE_CONSTRAINTS))
+CORRELATION_SHIFT_SDC := $(filter %_shift.sdc,$(GRADE_CONSTRAINTS))
+CORRELATION_SETUPS = \
+	flow-session:ss:stage:$(FLOW_SDC):0:signoff \
+	flow-now:ss:2:$(FLOW_SDC):0:signoff \
+	signoff-spef:ss:1:$(CORRELATION_FUNC_SDC):0:signoff \
+	model-now:ss:1:$(CORRELATION_MODEL_SDC):0:signoff \
+	flow-session:ff:stage:$(FLOW_SDC):0:signoff \
+	flow-now:ff:2:$(FLOW_SDC):0:signoff \
+	signoff-spef:ff:1:$(CORRELATION_FUNC_SDC):0:signoff \
+	signoff-spef-shift:ff:1:$(CORRELATION_SHIFT_SDC):0:signoff \
+	model-now:ff:1:$(CORRELATION_MODEL_SDC):0:signoff
+else
+CORRELATION_PATHS ?= tests/cases/correlation_paths.txt
 CORRELATION_SETUPS = \
 	model-1.0:ss:1:$(CORRELATION_MODEL_SDC):1:own \
 	flow-1.0:ss:2:constraints/xtc_flow.sdc:1:own-for-timing \
@@ -497,9 +516,15 @@ CORRELATION_SETUPS = \
 	signoff-spef:ff:1:constraints/xtc_func.sdc:0:signoff \
 	model-now:ff:1:$(CORRELATION_MODEL_SDC):0:signoff \
 	own-spef:ff:1:constraints/xtc_func.sdc:0:own
+endif
 
+# The database is not made from here, since a changed stage script would
+# rebuild a released layout under the measurement.
 .PHONY: timer-correlation
-timer-correlation: $(CORRELATION_BUILD)/final.odb scripts/timer_correlation.tcl $(CORRELATION_PATHS) $(HANDOFF_MODEL_SDC)
+timer-correlation: scripts/timer_correlation.tcl $(CORRELATION_PATHS) $(HANDOFF_MODEL_SDC)
+	@for input in $(CORRELATION_BUILD)/final.odb $(CORRELATION_BUILD)/final.def; do \
+	    [ -f $$input ] || { echo "FAIL timer-correlation: no $$input"; exit 1; }; \
+	done
 	@mkdir -p $(CORRELATION_OUT)
 	EXTRACT_DEF=$(CORRELATION_BUILD)/final.def EXTRACT_SPEF=$(CORRELATION_OUT)/final.spef \
 	  $(call run_extraction,scripts/extract_spef.tcl,$(CORRELATION_OUT)/extract.log)
