@@ -8,8 +8,13 @@ set libraries $platform/lib/NLDM
 
 set_thread_count 4
 
-# Slow corner, every threshold flavour, SRAMs last
-foreach flavour {LVT RVT SLVT} {
+# Slow corner, every threshold flavour unless SYNTH_FLAVOURS names fewer,
+# SRAMs last
+set flavours {LVT RVT SLVT}
+if {[info exists ::env(SYNTH_FLAVOURS)] && $::env(SYNTH_FLAVOURS) ne ""} {
+    set flavours $::env(SYNTH_FLAVOURS)
+}
+foreach flavour $flavours {
     read_liberty $libraries/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
     foreach group {INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120} {
         read_liberty $libraries/asap7sc7p5t_[format $group $flavour].lib.gz

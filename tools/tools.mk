@@ -7,9 +7,10 @@
 THREADS := 4
 
 # Synthesis: netlist, ITERATIONS, report folder, RTL files and flow constraints,
-# at the effort SYNTH_EFFORT names (empty for the default)
+# at the effort SYNTH_EFFORT names (empty for the default), mapped to the
+# threshold flavours SYNTH_FLAVOURS names (empty for all three)
 define run_synthesis
-SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl $(PLATFORM) $(2) $(1) $(3) $(5) $(4) > $(3).log 2>&1
+SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FLAVOURS="$(SYNTH_FLAVOURS)" gatesyn tools/synth.tcl $(PLATFORM) $(2) $(1) $(3) $(5) $(4) > $(3).log 2>&1
 endef
 
 # Layout: script and log
