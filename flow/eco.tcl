@@ -53,7 +53,9 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
     -skip_buffer_removal -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+if {![grade_hook hold $hold_margin -skip_cell_moves -skip_placing_again]} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+}
 grade_hook eco
 lappend summary [eco_summary "after repair, new wires estimated"]
 
