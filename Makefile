@@ -40,6 +40,7 @@ GRADE_CONSTRAINTS :=
 GRADE_SCRIPTS :=
 PINS_TABLE :=
 SYNTH_EFFORT :=
+SYNTH_FLAVOURS :=
 revision_value = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
 ifeq ($(REVISION),A)
 UTILIZATION := $(call revision_value,UTILIZATION,58)
@@ -64,6 +65,8 @@ SIGNOFF_CONFIG := signoff/xtc_revb_fast.toml
 FLOW_GRADE := fast
 FLOW_SDC := constraints/xtc_revb_fast_flow.sdc
 SYNTH_EFFORT := high
+# SLVT only where a setup repair needs it, from placement on
+SYNTH_FLAVOURS := LVT RVT
 GRADE_CONSTRAINTS := constraints/xtc_revb_fast_flow.sdc constraints/xtc_revb_fast_func.sdc constraints/xtc_revb_fast_shift.sdc
 GRADE_SCRIPTS := $(sort $(wildcard flow/fast/*.tcl))
 PINS_SOURCE := build/xtc_revb/final.odb
@@ -111,7 +114,7 @@ endef
 # Synthesis, in revision A's build folder for both revisions: the base's
 # function for the layout, and the function of rtl/ for the metal revision's
 # equivalence
-$(eval $(call stamp,synth,$(SYNTH_RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS)$(if $(SYNTH_EFFORT), SYNTH_EFFORT=$(SYNTH_EFFORT)),$(SYNTH_BUILD)))
+$(eval $(call stamp,synth,$(SYNTH_RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS)$(if $(SYNTH_EFFORT), SYNTH_EFFORT=$(SYNTH_EFFORT))$(if $(SYNTH_FLAVOURS), SYNTH_FLAVOURS=$(SYNTH_FLAVOURS)),$(SYNTH_BUILD)))
 $(NETLIST): $(SYNTH_BUILD)/synth.sum
 	@mkdir -p $(@D)
 	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth,$(SYNTH_RTL),$(FLOW_SDC))
@@ -200,10 +203,13 @@ $(BUILD)/reports/path_boxes_%.txt: $(BUILD)/%.odb scripts/path_boxes.tcl $(SETTI
 	STAGE=$* $(call run_layout,scripts/path_boxes.tcl,$(BUILD)/path_boxes_$*.log)
 
 # A grade's records of placement and clock tree
+# and its SLVT count at every stage from the first placement
 ifdef FLOW_GRADE
-place: $(BUILD)/reports/path_boxes_detail_place.txt $(BUILD)/reports/path_boxes_repair.txt
-cts: $(BUILD)/reports/clock_groups_cts.txt
-route: $(BUILD)/reports/clock_groups_final.txt
+place: $(BUILD)/reports/path_boxes_detail_place.txt $(BUILD)/reports/path_boxes_repair.txt \
+  $(BUILD)/reports/vt_share_detail_place.txt $(BUILD)/reports/vt_share_repair.txt
+cts: $(BUILD)/reports/clock_groups_cts.txt $(BUILD)/reports/vt_share_cts.txt
+route: $(BUILD)/reports/clock_groups_final.txt $(BUILD)/reports/vt_share_global_route.txt \
+  $(BUILD)/reports/vt_share_detail_route.txt $(BUILD)/reports/vt_share_eco.txt
 endif
 
 # Routed instances by kind, against the synthesized netlist
@@ -346,11 +352,16 @@ doc/$(notdir $(BUILD))_placed.png: $(BUILD)/final.odb scripts/picture.py
 picture: doc/$(notdir $(BUILD))_placed.png
 
 # Own floorplan and scan check, on the placed database, and spare-cell check,
-# on the final one
-check: $(BUILD)/detail_place.odb $(BUILD)/final.odb scripts/check_floorplan.tcl scripts/check_spares.tcl
+# on the final one. Chains stitched again on the clock tree (SCAN_STAGE, in
+# tests/checks.mk) are also checked on the tree's database.
+check: $(BUILD)/detail_place.odb $(BUILD)/$(SCAN_STAGE).odb $(BUILD)/final.odb scripts/check_floorplan.tcl scripts/check_spares.tcl
 	@status=0; \
 	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check.log) || status=1; \
 	grep -E '^(PASS|FAIL)' $(BUILD)/check.log || { tail -5 $(BUILD)/check.log; status=1; }; \
+	$(if $(filter-out detail_place,$(SCAN_STAGE)),echo "chains of $(SCAN_STAGE).odb:"; \
+	CHECK_DB=$(BUILD)/$(SCAN_STAGE).odb CHECK_ITEMS=chains \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_$(SCAN_STAGE).log) || status=1; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/check_$(SCAN_STAGE).log || { tail -5 $(BUILD)/check_$(SCAN_STAGE).log; status=1; };) \
 	$(call run_layout,scripts/check_spares.tcl,$(BUILD)/check_spares.log) || status=1; \
 	grep -E '^(PASS|FAIL)' $(BUILD)/check_spares.log || { tail -5 $(BUILD)/check_spares.log; status=1; }; \
 	exit $$status

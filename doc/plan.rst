@@ -492,19 +492,75 @@ Speed grade. The grade ``xtc_revb_fast`` runs ``clk`` at 645.1 ps
 (1.55 GHz) at SS, with every other requirement as above. It takes revision
 B's slot, so it keeps revision B's outline and every pin of revision B in
 place and layer. Its function is that of ``rtl/`` (metal revision 1), now
-synthesized at its own period in every layer. Its floorplan differs from
-revision B's in three ways. Each lane's iterations, degamma, tables and
-kernel-store logic are held through global placement to an L-shaped region
-east of the lane's line buffers and north of its kernel SRAMs, while the
-window and the line buffer's own logic take the rows south of the line
-buffers and the line buffers' wide channels keep only repeaters and the
-spare islands. The tree is built at 15 ps of skew, each SRAM is brought to
-the latency of the registers that write it, and early gated branches are
-padded to their unit's ungated registers, so that launch and capture within
-one unit lie within about 15 ps at SS. The ECO gives back SLVT cells that
-have ample slack, to hold the SLVT share at 30%. After uncertainty and
-setup, the ports keep about 330 ps (west), 295 ps (north) and 285 ps (east,
-from the mean clock arrival).
+synthesized at its own period in every layer, to LVT and RVT cells only.
+Its floorplan differs from revision B's in three ways. Each lane's
+iterations, degamma, tables and kernel-store logic are held through global
+placement to an L-shaped region east of the lane's line buffers and north
+of its kernel SRAMs, while the window and the line buffer's own logic take
+the rows south of the line buffers and the line buffers' wide channels keep
+only repeaters and the spare islands. The tree is built at 22 ps of skew,
+and early gated branches are then padded to their unit's ungated registers,
+so that launch and capture within one unit lie within about 15 ps at SS.
+After uncertainty and setup, the ports keep about 330 ps (west), 295 ps
+(north) and 285 ps (east, from the mean clock arrival).
+
+The grade's area and power. From release 1.5 the grade spends cells only
+where a path needs them.
+
+* SRAM clocks lead their writers. Every SRAM input asks 50 ps of hold, and
+  at FF an SDFHx1 gives QN 45 ps after its clock. With 8 ps of uncertainty
+  and the 2.5 ps guard band below, a write path straight from a flip-flop
+  needs its SRAM clocked 15.5 ps before that flip-flop, and the earliest
+  writer of an SRAM leads the writers' mean by up to about 9 ps at FF, so
+  about 25 ps at FF is needed. Each SRAM is therefore clocked 75 ps ahead of
+  its writers' mean at SS. Clock buffers at FF run at 0.57 to 0.63 of their
+  SS delay, so that gives about 40 to 45 ps at FF, read from the tree before
+  the hold repair. The write side keeps at least 20 ps of setup slack at SS,
+  which bounds the offset of an SRAM whose writes are slow. The read side
+  gains the offset, and its hold, behind 218 ps of read delay, is not at
+  risk. The SRAM's own clock buffer is hung from the nearest tree buffer
+  whose input comes early enough. A buffer more than 30 um away gets a tap
+  buffer at the tree that drives the long wire, so that the wire's delay,
+  which does not scale with the corner, stays off the SRAM pin's edge.
+* Scan chains follow the tree. The chains are stitched again after the
+  tree, in the same 16 chains, slabs, pins and lengths. Each slab is ordered
+  by clock leaf, latest first, and a hop may run from a leaf to one at most
+  3 ps later at SS. In shift mode at FF a hop has no logic, so a hop whose
+  capturing flip-flop is clocked later than its launching one needs a hold
+  buffer.
+* Hold cells. Hold is repaired after setup at the tree, after global
+  routing and in the post-route ECO, with HB1xp67 to HB4xp67 in RVT allowed
+  for that repair alone (about 34 to 48 ps each at FF, against 13 to 19 ps
+  for BUFx2).
+* Guard band. The grade's hold repairs aim 2.5 ps beyond the 8 ps of
+  uncertainty. On release 1.4's layout, the grade's timer correlation found
+  the flow's timer at most 0.52 ps more optimistic on hold than sign-off
+  (on an input port's path; 0.02 ps on paths between registers and
+  SRAMs), and the ECO's hold fell 1.9 ps from its estimate to the routed
+  and extracted layout (8.7 to 6.8 ps). 0.52 ps and 1.9 ps make 2.42 ps.
+* Threshold voltage. Synthesis maps to LVT and RVT. Each setup repair from
+  placement on may swap to SLVT the cells of paths below its target, and the
+  post-route ECO returns to LVT every SLVT cell off the clock tree whose
+  paths keep 12.5 ps of setup, the grade's 10 ps at sign-off and the 2.3 ps
+  by which the flow's timer read a port path better than sign-off.
+
+Cells that the flow never uses:
+
+======================  ======================================================
+Cells                   Reason
+======================  ======================================================
+``DFFHQx4``,            no scan twin, and every flip-flop becomes a scan
+``DFFLQx4``             flip-flop after the floorplan
+``*x1p*``               thin cells whose pins the router reaches badly, barred
+                        as the kit's flow bars them
+``*xp*``                cells below unit drive, barred for the same reason;
+                        the grade frees HB1xp67 to HB4xp67 in RVT for its hold
+                        repairs, after its first routed attempt placed them
+                        with no router violation
+``SDF*`` (synthesis)    the scan flip-flops go in after the floorplan
+``*_SL`` (the grade's   SLVT only where a setup repair needs it
+synthesis)
+======================  ======================================================
 
 Power. Standard-cell rails on M1 and M2 join M5 vertical, M6 horizontal and
 M7 vertical straps. The M7 straps are the block's power pins. The SRAMs get a

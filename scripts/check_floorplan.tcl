@@ -1,7 +1,8 @@
 # Own check of the placed design against the floorplan and scan targets
 #
 # Prints PASS or FAIL for each item and exits with 1 on any FAIL. It reads
-# the placed database of the build, or the one that CHECK_DB names.
+# the placed database of the build, or the one that CHECK_DB names, and
+# CHECK_ITEMS can limit the verdicts to some items (chains on a later stage).
 
 source flow/settings.tcl
 
@@ -12,9 +13,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : ""}]
+set judged {}
 
 proc verdict {item ok text} {
-    global failures
+    global failures items judged
+    if {[llength $items] && $item ni $items} {
+        return
+    }
+    lappend judged $item
     puts [format "%s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
     if {!$ok} {
         incr failures
@@ -254,9 +261,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Scan flops and ports reached from a net through buffers. A flop's QN can
-# feed both the next link and functional logic through buffers of its own,
-# so every branch is followed.
+# Scan flops and ports reached from a net through buffers and inverters. A
+# flop's QN can feed both the next link and functional logic through buffers
+# of its own, so every branch is followed.
 proc chain_hops {net scan_out {depth 0}} {
     set hops {}
     if {[$scan_out getNet] ne "NULL" && [[$scan_out getNet] getName] eq [$net getName]} {
@@ -271,7 +278,7 @@ proc chain_hops {net scan_out {depth 0}} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI" && [string match SDFH* $master]} {
             lappend hops $inst
-        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend hops {*}[chain_hops $output $scan_out [expr {$depth + 1}]]
@@ -323,5 +330,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 verdict chains [expr {![llength $chain_faults] && $chained == $flop_count}] \
     "16 chains of [join $lengths { }] flops, $chained of $flop_count scan flops[expr {[llength $chain_faults] ? ": [join $chain_faults {; }]" : ""}]"
 
+foreach item $items {
+    if {$item ni $judged} {
+        puts "FAIL [format %-14s $item] no such item"
+        incr failures
+    }
+}
 puts [expr {$failures ? "FAIL: $failures items" : "PASS: all items"}]
 exit [expr {$failures ? 1 : 0}]

@@ -13,10 +13,14 @@ RTL_CELL_MODELS = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/
 LATENCY_ITERATIONS ?= 2 3 4 5
 LATENCY_COLUMNS ?= 480
 
-# Shift check on the placed netlist, or on SCAN_NETLIST when given
-# The self-test breaks one chain, and apart from that moves scan_en's rise
-# too close to its capture edge.
-SCAN_DATABASE ?= $(BUILD)/detail_place.odb
+# Shift check on the netlist of the stage that stitched the chains last, or
+# on SCAN_NETLIST when given
+# A grade with flow/<grade>/restitch.tcl stitches them again on the clock
+# tree, so its chains are those of the tree's database. The self-test breaks
+# one chain, and apart from that moves scan_en's rise too close to its
+# capture edge.
+SCAN_STAGE ?= $(if $(wildcard flow/$(FLOW_GRADE)/restitch.tcl),cts,detail_place)
+SCAN_DATABASE ?= $(BUILD)/$(SCAN_STAGE).odb
 SCAN_NETLIST ?= $(CHECKS)/scan/netlist.v
 SCAN_SELFTEST_CHAIN ?= 3
 
@@ -104,7 +108,7 @@ $(CHECKS)/cells/flavours.done: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)
 # never made from here, since that would run the flow of the build folder.
 define scan_netlist
 if [ "$(SCAN_NETLIST)" = "$(CHECKS)/scan/netlist.v" ]; then \
-  if [ ! -f $(SCAN_DATABASE) ]; then echo "FAIL check-scan: no placed database $(SCAN_DATABASE)"; exit 1; fi; \
+  if [ ! -f $(SCAN_DATABASE) ]; then echo "FAIL check-scan: no database $(SCAN_DATABASE)"; exit 1; fi; \
   if [ ! $(SCAN_NETLIST) -nt $(SCAN_DATABASE) ] || [ ! $(SCAN_NETLIST) -nt tests/write_netlist.tcl ]; then \
     mkdir -p $(CHECKS)/scan && \
     CHECK_DATABASE=$(SCAN_DATABASE) CHECK_NETLIST=$(SCAN_NETLIST) \

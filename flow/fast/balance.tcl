@@ -1,15 +1,17 @@
-# Grade hook of the clock tree: SRAMs brought to the latency of their
-# writers, and early gated branches to that of their unit's ungated registers
+# Grade hook of the clock tree: SRAMs clocked ahead of their writers, and
+# early gated branches brought to their unit's ungated registers
 #
-# Each SRAM hangs from a buffer of its own, placed by cts.tcl, and asks 50 ps
-# of hold, so its clock must come neither before nor far after its writers'.
-# A clock gate that drives a few registers directly can reach them before a
-# gate of the same unit behind a buffered subtree, and the paths that it
-# captures lose that much. Latency is read at SS on propagated clocks and
-# estimated wires. An early SRAM or branch gets delay buffers in front of its
-# clock buffer or its gate's clock pin. A late SRAM hangs a level higher in
-# the tree and is then padded; a late branch stays, since raising a gate
-# loads the net above it and moves every other sink there.
+# Each SRAM asks 50 ps of hold on every input, so it is clocked a planned
+# offset ahead of the registers that write it, as far as the write side's
+# setup slack allows. Its own clock buffer, which cts.tcl put beside it, is
+# hung from the nearest buffer of the ungated tree whose input comes early
+# enough. A clock gate that drives a few registers directly can reach them
+# before a gate of the same unit behind a buffered subtree, and the paths
+# that it captures lose that much. Latency is read at SS on propagated clocks
+# and estimated wires. An early SRAM or branch gets delay buffers in front
+# of its clock buffer or its gate's clock pin. A late branch stays, since
+# raising a gate loads the net above it and moves every other sink there.
+# The scan chains are then stitched again in clock order.
 
 source flow/clock_walk.tcl
 
@@ -19,14 +21,20 @@ estimate_parasitics -placement
 
 set balance_tolerance 6.0
 set balance_step 15.0
+
+# The SRAMs' offset at SS, derived in the plan, and the setup slack that the
+# write side keeps. Beyond the reach, an SRAM's buffer gets a tap at the tree.
+set sram_offset 75.0
+set write_margin 20.0
+set tap_reach 30.0
 set balance_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set balance_index 0
 
 # Latency of a clock pin at SS, midway between early and late arrival
-proc pin_latency {iterm} {
+proc pin_latency {iterm {scene slow}} {
     # The database's names escape their brackets, as the timer's patterns need.
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    with_output_to_variable text {report_arrival -scene slow -digits 2 [get_pins $name]}
+    with_output_to_variable text {report_arrival -scene $scene -digits 2 [get_pins $name]}
     if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         error "no rising clk arrival at $name"
     }
@@ -78,23 +86,116 @@ proc delay_pin {iterm count} {
     }
 }
 
-# One level higher in the tree: the pin moves to the input net of the buffer
-# that drives its net, if that is a buffer of the tree
-proc raise_pin {iterm} {
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            set driver [$other getInst]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        return 0
-    }
-    set net [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $net
-    return 1
+    return ""
 }
+
+# Buffers of the ungated tree of clk, with the latency at their inputs
+proc tree_taps {} {
+    global block
+    set taps {}
+    set nets [list [[$block findBTerm clk] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![repeater [$inst getMaster]] || [string match clkbuf_sram* [$inst getName]]} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                lappend taps [list $inst $net $x $y [pin_latency $iterm]]
+                set out [output_net $inst]
+                if {$out ne "NULL"} {
+                    lappend next $out
+                }
+            }
+        }
+        set nets $next
+    }
+    return $taps
+}
+
+# SRAM clocks ahead of their writers
+# Each SRAM's own clock buffer moves beside the nearest buffer of the tree
+# whose input comes early enough, and joins that buffer's input net. It then
+# drives the wire to the SRAM alone, so the shared net gains only a short
+# stub and its other sinks keep their latency. The rounds below pad what is
+# left early.
+sort_sinks
+set taps [tree_taps]
+set tap_index 0
+set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $srams {
+    set writers {}
+    foreach writer [sram_writers [$pin getInst] 6] {
+        if {[$writer findITerm CLK] ne "NULL"} {
+            lappend writers [$writer findITerm CLK]
+        }
+    }
+    set target [expr {[mean [lmap writer $writers {pin_latency $writer}]] - $sram_offset}]
+    # No earlier than the write side's setup slack allows
+    set write_slack inf
+    foreach iterm [[$pin getInst] getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $pin && [$iterm getNet] ne "NULL"} {
+            set slack [get_property [get_pins "[[$pin getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+            if {$slack ne "" && $slack ne "INF" && $slack < $write_slack} {
+                set write_slack $slack
+            }
+        }
+    }
+    set target [expr {max($target, [pin_latency $pin] - ($write_slack - $write_margin))}]
+    set sram_buffer [driver_of [$pin getNet]]
+    set own_delay [expr {[pin_latency $pin] - [pin_latency [$sram_buffer findITerm A]]}]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set nearest inf
+    foreach tap $taps {
+        lassign $tap tap_inst tap_net tap_x tap_y tap_latency
+        set distance [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($dbu)}]
+        set arrival [expr {$tap_latency + $own_delay + ($distance > $tap_reach ? 18.0 + 0.1 * $distance : 0.15 * $distance)}]
+        if {$arrival < $target - 30.0 || $arrival > $target - 5.0 || $distance >= $nearest} {
+            continue
+        }
+        set nearest $distance
+        set best $tap
+    }
+    if {$best eq ""} {
+        puts "SRAM [[$pin getInst] getName]: no tree buffer early enough"
+        continue
+    }
+    lassign $best tap_inst tap_net tap_x tap_y tap_latency
+    set input [$sram_buffer findITerm A]
+    $input disconnect
+    if {$nearest > $tap_reach} {
+        # A far SRAM keeps its buffer and gets a tap of its own at the tree,
+        # which drives the long wire, so that the SRAM's pin sees a sharp edge.
+        set tap [odb::dbInst_create $block $sram_master clkbuf_sram_tap_$tap_index]
+        set tap_output [odb::dbNet_create $block clknet_sram_tap_$tap_index]
+        $tap_output setSigType CLOCK
+        [$tap findITerm A] connect $tap_net
+        [$tap findITerm Y] connect $tap_output
+        $input connect $tap_output
+        $tap setLocation $tap_x $tap_y
+        $tap setPlacementStatus PLACED
+        incr tap_index
+    } else {
+        $input connect $tap_net
+        $sram_buffer swapMaster $sram_master
+        $sram_buffer setLocation $tap_x $tap_y
+        $sram_buffer setPlacementStatus PLACED
+    }
+    puts [format "SRAM %s from beside %s, %.1f um away, input at %.1f ps for a target of %.1f ps" \
+        [[$pin getInst] getName] [$tap_inst getName] $nearest $tap_latency $target]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Rounds
 # Each round reads every latency afresh, moves what is out of tolerance, and
@@ -170,10 +271,10 @@ for {set round 1} {$round <= 8} {incr round} {
         if {![llength $writers]} {
             error "no writers found for [[$pin getInst] getName]"
         }
-        set target [mean [lmap writer $writers {pin_latency $writer}]]
+        set target [expr {[mean [lmap writer $writers {pin_latency $writer}]] - $sram_offset}]
         set difference [expr {[pin_latency $pin] - $target}]
         set sram_worst [expr {max($sram_worst, abs($difference))}]
-        if {abs($difference) > $balance_tolerance} {
+        if {$difference < -$balance_tolerance} {
             # The SRAM's own clock buffer, which cts.tcl put beside it
             set buffer_input ""
             foreach other [[$pin getNet] getITerms] {
@@ -192,12 +293,26 @@ for {set round 1} {$round <= 8} {incr round} {
 
     foreach move $moves {
         lassign $move iterm difference
-        if {$difference > 0} {
-            raise_pin $iterm
-        } else {
-            delay_pin $iterm [expr {max(1, int(-$difference / $balance_step))}]
-        }
+        delay_pin $iterm [expr {max(1, int(-$difference / $balance_step))}]
     }
     detailed_placement
     estimate_parasitics -placement
 }
+
+# SRAMs' lead on their writers at both corners, before the hold repair
+set leads {}
+foreach pin $srams {
+    set writers {}
+    foreach writer [sram_writers [$pin getInst] 6] {
+        if {[$writer findITerm CLK] ne "NULL"} {
+            lappend writers [$writer findITerm CLK]
+        }
+    }
+    set lead_ss [expr {[mean [lmap writer $writers {pin_latency $writer}]] - [pin_latency $pin]}]
+    set lead_ff [expr {[mean [lmap writer $writers {pin_latency $writer fast}]] - [pin_latency $pin fast]}]
+    lappend leads $lead_ff
+    puts [format "SRAM %s leads its writers by %.1f ps at SS, %.1f ps at FF" [[$pin getInst] getName] $lead_ss $lead_ff]
+}
+puts [format "SRAM lead at FF: least %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$leads] [mean $leads]]
+
+source flow/fast/restitch.tcl

@@ -1,13 +1,13 @@
-# Grade hook of the post-route ECO: SLVT cells with the most setup slack go
-# back to LVT until the SLVT share is 30%
+# Grade hook of the post-route ECO: leakage recovery
 #
-# Almost every SLVT cell that the repairs leave has over 60 ps of setup slack.
-# The swap keeps each cell's footprint and pins. Clock tree cells keep their
-# threshold, so that the tree's latency stays as built, and a swap that
-# costs the design its setup margin is taken back.
-
-set vt_share_aim 0.30
-set vt_slack_floor 40.0
+# Every SLVT cell off the clock tree goes back to LVT where its paths keep the
+# setup target. All cells with slack to spare are swapped at once, then those
+# left under the target are swapped back, round by round. The swap keeps each
+# cell's footprint and pins, so nothing is placed or routed again for it.
+# The target is the grade's 10 ps of setup at sign-off and the 2.3 ps by
+# which the flow's timer read a port path better than sign-off did.
+set recovery_floor 20.0
+set recovery_target 12.5
 
 proc slvt_count {} {
     global block
@@ -26,61 +26,75 @@ proc slvt_count {} {
     return [list $cells $slvt]
 }
 
-# Candidates with the least setup slack at their outputs
-set candidates {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch]} {
-        continue
-    }
-    set lvt [[ord::get_db] findMaster [regsub {_SL$} $name {_L}]]
-    if {$lvt eq "NULL"} {
-        continue
-    }
+# Worst setup slack at a cell's outputs, or inf
+proc output_slack {inst} {
     set slack inf
-    set clock 0
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
-        }
-        if {[$net getSigType] eq "CLOCK"} {
-            set clock 1
         }
         set pin_slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
         if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} {
             set slack $pin_slack
         }
     }
-    if {!$clock && $slack ne "inf" && $slack > $vt_slack_floor} {
-        lappend candidates [list $inst $lvt $slack]
-    }
+    return $slack
 }
 
-lassign [slvt_count] cells slvt
-set surplus [expr {$slvt - int($vt_share_aim * $cells)}]
+proc on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+lassign [slvt_count] cells slvt_before
 set swapped {}
-foreach candidate [lsort -real -decreasing -index 2 $candidates] {
-    if {[llength $swapped] >= $surplus} {
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch] || [on_clock $inst]} {
+        continue
+    }
+    set lvt [[ord::get_db] findMaster [regsub {_SL$} $name {_L}]]
+    if {$lvt eq "NULL"} {
+        continue
+    }
+    set slack [output_slack $inst]
+    if {$slack ne "inf" && $slack > $recovery_floor} {
+        lappend swapped [list $inst [$inst getMaster]]
+    }
+}
+foreach entry $swapped {
+    [lindex $entry 0] swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[lindex $entry 1] getName] {_L}]]
+}
+
+set kept [llength $swapped]
+for {set round 1} {$round <= 8} {incr round} {
+    set back {}
+    set left {}
+    foreach entry $swapped {
+        set slack [output_slack [lindex $entry 0]]
+        if {$slack ne "inf" && $slack < $recovery_target} {
+            lappend back $entry
+        } else {
+            lappend left $entry
+        }
+    }
+    foreach entry $back {
+        [lindex $entry 0] swapMaster [lindex $entry 1]
+    }
+    set swapped $left
+    puts [format "Leakage recovery round %d: %d cells back to SLVT, %d stay LVT, setup WNS %.1f ps" \
+        $round [llength $back] [llength $swapped] [sta::worst_slack -max]]
+    if {![llength $back]} {
         break
     }
-    lassign $candidate inst lvt slack
-    lappend swapped [list $inst [$inst getMaster]]
-    $inst swapMaster $lvt
-}
-set setup_after [sta::worst_slack -max]
-if {$setup_after < $setup_margin} {
-    foreach entry $swapped {
-        lassign $entry inst master
-        $inst swapMaster $master
-    }
-    set message [format "SLVT swaps taken back: setup WNS %.1f ps with them" $setup_after]
-} else {
-    set message [format "SLVT cells back to LVT: %d of %d candidates over %.0f ps of slack; setup WNS %.1f ps" \
-        [llength $swapped] [llength $candidates] $vt_slack_floor $setup_after]
 }
 lassign [slvt_count] cells slvt
-append message [format "; SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+set message [format "Leakage recovery: %d of %d SLVT cells to LVT; setup WNS %.1f ps; SLVT %d of %d cells (%.1f%%)" \
+    [llength $swapped] $slvt_before [sta::worst_slack -max] $slvt $cells [expr {100.0 * $slvt / $cells}]]
 puts $message
 lappend summary $message
