@@ -182,7 +182,7 @@ $(eval $(call layout_stage,final,$(BUILD)/eco.odb $(BUILD)/eco.spef))
 # SLVT share of the cells, which stops the flow above 32%
 $(BUILD)/reports/vt_share_%.txt: $(BUILD)/%.odb scripts/vt_share.tcl
 	@mkdir -p $(@D)
-	STAGE=$* $(call run_layout,scripts/vt_share.tcl,$(BUILD)/vt_share_$*.log) || { tail -4 $(BUILD)/vt_share_$*.log; rm -f $@; exit 1; }
+	STAGE=$* VT_LIMIT=$(VT_LIMIT) $(call run_layout,scripts/vt_share.tcl,$(BUILD)/vt_share_$*.log) || { tail -4 $(BUILD)/vt_share_$*.log; rm -f $@; exit 1; }
 $(BUILD)/cts.odb: | $(BUILD)/reports/vt_share_repair.txt
 
 # Insertion delay and skew at every corner
@@ -203,8 +203,10 @@ $(BUILD)/reports/path_boxes_%.txt: $(BUILD)/%.odb scripts/path_boxes.tcl $(SETTI
 	STAGE=$* $(call run_layout,scripts/path_boxes.tcl,$(BUILD)/path_boxes_$*.log)
 
 # A grade's records of placement and clock tree
-# and its SLVT count at every stage from the first placement
+# and its SLVT count at every stage from the first placement, judged at the
+# repair before the tree and on the ECO's and final layouts
 ifdef FLOW_GRADE
+$(foreach stage,detail_place cts global_route detail_route,$(BUILD)/reports/vt_share_$(stage).txt): VT_LIMIT := none
 place: $(BUILD)/reports/path_boxes_detail_place.txt $(BUILD)/reports/path_boxes_repair.txt \
   $(BUILD)/reports/vt_share_detail_place.txt $(BUILD)/reports/vt_share_repair.txt
 cts: $(BUILD)/reports/clock_groups_cts.txt $(BUILD)/reports/vt_share_cts.txt

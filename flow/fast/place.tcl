@@ -18,3 +18,46 @@ foreach lane {0 1 2} {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
+
+# Port registers beside their island
+# The input unit's pix_in_ready and valid registers have weak outputs that a
+# metal revision may need to branch, so they are drawn to within 6 um of the
+# centre of the nearest spare island, on the side where placement put them.
+set dbu [$block getDbUnitsPerMicron]
+set island_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z]+\d+)_} [$inst getName] -> island]} {
+        dict lappend island_cells $island [$inst getBBox]
+    }
+}
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+foreach pattern {input_side.pix_in_ready* input_side.pin_valid*} {
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [box_centre [$inst getBBox]] x y
+        set nearest inf
+        dict for {island boxes} $island_cells {
+            set centres [lmap box $boxes {box_centre $box}]
+            set cx [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 0}]] / [llength $centres]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 1}]] / [llength $centres]}]
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set target [list $cx $cy]
+            }
+        }
+        set reach [expr {6.0 * $dbu}]
+        if {$nearest > $reach} {
+            lassign $target cx cy
+            set scale [expr {$reach / $nearest}]
+            set master [$inst getMaster]
+            $inst setLocation [expr {round($cx + ($x - $cx) * $scale - [$master getWidth] / 2.0)}] \
+                [expr {round($cy + ($y - $cy) * $scale - [$master getHeight] / 2.0)}]
+        }
+        puts [format "%s %.1f um from its island" [$inst getName] [expr {min($nearest, $reach) / $dbu}]]
+    }
+}

@@ -264,11 +264,59 @@ proc restitch_order {flops start} {
         dict unset latencies $next
     }
 
-    # A synchronizer's first stage may not end a chain: move it one place in.
-    if {[string match *first_stage* [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # A synchronizer's first stage must feed its second stage and no other
+    # flop, so the second stage follows it in the chain. Nor may a first
+    # stage end a chain, and a chain may hold several near its end: the last
+    # flop that is none moves to the end.
+    set firsts {}
+    foreach flop $order {
+        if {[string match *first_stage* [$flop getName]]} {
+            lappend firsts $flop
+        }
     }
-    return $order
+    foreach flop $firsts {
+        set second [second_stage $flop]
+        set place [lsearch -exact $order $second]
+        if {$place < 0} {
+            error "the second stage of [$flop getName] is in another chain"
+        }
+        set order [lreplace $order $place $place]
+        set order [linsert $order [expr {[lsearch -exact $order $flop] + 1}] $second]
+    }
+    set index [expr {[llength $order] - 1}]
+    while {$index >= 0 && [string match *first_stage* [[lindex $order $index] getName]]} {
+        incr index -1
+    }
+    if {$index < 0} {
+        error "a chain of synchronizer first stages only"
+    }
+    set last [lindex $order $index]
+    return [concat [lreplace $order $index $index] [list $last]]
+}
+
+# The flop that a synchronizer's first stage feeds through repeaters
+proc second_stage {flop} {
+    set nets [list [[$flop findITerm QN] getNet]]
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[scan_repeater $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[$flop getName] feeds [llength $found] flops"
+    }
+    return [lindex $found 0]
 }
 
 proc output_net {flop} {
