@@ -505,3 +505,50 @@ runs are recorded in runs/.
      - passes (sign-off's port timing; the hand-off budget check's least
        setup margin is 31.5 ps at SS, hold 12.4 ps at FF)
 
+
+   * - 44
+     - With LVT and RVT only through the tree's repair, the limiting paths
+       slow by 1.21 to 1.24 times and read about -85 ps at the gate after
+       the tree.
+     - high
+     - Synthesis maps to LVT and RVT, each setup repair may swap to SLVT
+       the cells of paths below its target, and the ECO's leakage recovery
+       returns the rest to LVT.
+     - The gate after the tree in each attempt's record, with the SLVT
+       count (runs/2026-12-24-power-recovery.rst).
+     - passes in attempts 1, 3 and 4 (+38.4, +18.9 and +31.9 ps after the
+       tree against -32 ps; SLVT 14.3% to 29.1% after global routing, 4.3%
+       to 6.4% final)
+
+   * - 45
+     - The power target had no budget: fewer hold buffers and SLVT cells
+       give only about 1 mW.
+     - medium
+     - A budget by group written from the measurement of release 1.4, with
+       the target at 5%.
+     - Power by group before and after in the attempts' record.
+     - passes on attempt 1's sign-off run (39.21 against 41.75 mW, -6.1%);
+       the saving came from logic and registers, not from the tree as
+       budgeted; not yet measured on attempt 4 or a release run
+
+   * - 46
+     - Fewer hold buffers raise the SLVT share past 32%.
+     - medium
+     - The threshold policy landed with the hold changes, and the SLVT
+       count is reported at every stage from the first placement.
+     - The SLVT count in every attempt's record and the flow's own SLVT
+       check.
+     - passes (4.3% to 6.4% final); attempt 2 reached 33.5% after global
+       routing and the flow stopped it
+
+   * - 47
+     - The SRAM clock offset shrinks more than planned at FF.
+     - low
+     - 75 ps at SS, read at FF from the tree before the hold repair; far
+       SRAMs get a tap buffer at the tree.
+     - Each SRAM's latency less its writers' at SS, TT and FF in the clock
+       group report.
+     - open: attempt 1's final layout leads by 28 to 79 ps at SS and 19 to
+       52 ps at FF; the tree's report gives a least lead of 7.8 ps at FF
+       for one SRAM whose write side bounds its offset, and its write
+       inputs kept 44 hold buffers

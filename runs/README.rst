@@ -448,3 +448,25 @@ file named in the last column.
      -
      -
      - 2026-12-24-release-1.4.rst
+   * - fast-recovery-1
+     - 2
+     - sign-off, working checkout (SIGNOFF FAIL: crossings, record)
+     - +13.8 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 118,057
+     - 19,117
+     - 2026-12-24-power-recovery.rst
+   * - fast-recovery-4
+     - 2
+     - final (flow), not signed off
+     - +14.4 ps
+     - 0
+     - +4.8 ps
+     - 0
+     - 0
+     - 112,071
+     - -
+     - 2026-12-24-power-recovery.rst
