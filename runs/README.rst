@@ -470,3 +470,25 @@ file named in the last column.
      - 112,071
      - -
      - 2026-12-24-power-recovery.rst
+   * - fast-recovery-2
+     - 2
+     - global route (flow stopped: SLVT 33.5%)
+     - +21.4 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - -
+     - 107,559
+     - -
+     - 2026-12-24-power-recovery.rst
+   * - fast-recovery-3
+     - 2
+     - final (flow), own spare check failed (ports, 10.1 um)
+     - +13.4 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 108,426
+     - -
+     - 2026-12-24-power-recovery.rst
