@@ -498,9 +498,13 @@ iterations, degamma, tables and kernel-store logic are held through global
 placement to an L-shaped region east of the lane's line buffers and north
 of its kernel SRAMs, while the window and the line buffer's own logic take
 the rows south of the line buffers and the line buffers' wide channels keep
-only repeaters and the spare islands. The tree is built at 22 ps of skew,
-and early gated branches are then padded to their unit's ungated registers,
-so that launch and capture within one unit lie within about 15 ps at SS.
+only repeaters and the spare islands. The tree is built with a skew limit
+of 54 ps, and early gated branches are then padded to their unit's ungated
+registers, so that launch and capture within one unit lie within about
+15 ps at SS. The tree builder counts its reserve for what cells,
+legalizing and routing add (46 ps on the grade's placement) into that
+limit, so a limit under the reserve leaves it no room and it balances as
+tightly as it can, with about 40% more buffers.
 After uncertainty and setup, the ports keep about 330 ps (west), 295 ps
 (north) and 285 ps (east, from the mean clock arrival).
 
@@ -541,8 +545,10 @@ where a path needs them.
 * Threshold voltage. Synthesis maps to LVT and RVT. Each setup repair from
   placement on may swap to SLVT the cells of paths below its target, and the
   post-route ECO returns to LVT every SLVT cell off the clock tree whose
-  paths keep 12.5 ps of setup, the grade's 10 ps at sign-off and the 2.3 ps
-  by which the flow's timer read a port path better than sign-off.
+  paths keep 14.5 ps of setup: the grade's 10 ps at sign-off, the 2.3 ps
+  by which the flow's timer read a port path better than sign-off, and the
+  2.1 ps that setup fell from the ECO's estimate (13.0 ps) to the routed and
+  extracted layout (10.9 ps) in the attempt that first used the 54 ps tree.
 
 Cells that the flow never uses:
 

@@ -4,10 +4,12 @@
 # setup target. All cells with slack to spare are swapped at once, then those
 # left under the target are swapped back, round by round. The swap keeps each
 # cell's footprint and pins, so nothing is placed or routed again for it.
-# The target is the grade's 10 ps of setup at sign-off and the 2.3 ps by
-# which the flow's timer read a port path better than sign-off did.
+# The target is the grade's 10 ps of setup at sign-off, the 2.3 ps by which
+# the flow's timer read a port path better than sign-off did, and the 2.1 ps
+# that setup lost from this estimate (13.0 ps) to the routed layout (10.9 ps)
+# on the tree of 54 ps (plan, flow section).
 set recovery_floor 20.0
-set recovery_target 12.5
+set recovery_target 14.5
 
 proc slvt_count {} {
     global block

@@ -1,7 +1,9 @@
-# Grade hook of the clock tree: the released tree with 22 ps of skew
+# Grade hook of the clock tree: the released tree with a skew limit of 54 ps
 #
-# On release 1.4's placement, 15 ps of skew gave 2,722 tree buffers and
-# 22 ps gave 1,881, with the same spread of the gated registers at SS after
-# the balance step (30.5 ps), 21 ps less latency and setup 17.2 ps against
-# 15.5 after the tree's repair.
-clock_tree_synthesis -max_skew 22 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+# The tree builder counts a reserve for what cells, legalizing and routing add
+# into its skew limit. On the grade's placement that reserve was 46 ps, so a
+# limit of 22 ps left it no room: it balanced as tightly as it could, with
+# 2,621 buffers, and said that a limit of about 54 ps leaves room. At 54 ps it
+# built 1,900 buffers (1,655 at the leaves against 2,053), 10% less clock
+# wire, and the hold repair at the tree added 333 cells against 555.
+clock_tree_synthesis -max_skew 54 -sink_clustering_size 24 -sink_clustering_max_diameter 40
