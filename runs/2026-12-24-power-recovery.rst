@@ -3,7 +3,7 @@ Grade xtc_revb_fast: power and area recovery, attempts
 
 Release 1.4's grade spends 14,180 hold buffers, 38,492 SLVT cells and
 41.7 mW of workload power in its layout. We measured where, changed the
-grade's flow behind its switch, and took four attempts. Release 1.5 is not
+grade's flow behind its switch, and took six attempts. Release 1.5 is not
 recorded yet: no release run from a clean checkout was made of the last
 attempt (see the end). All layouts below were built in a working checkout
 into build folders of their own (``BUILD=build/fast_a1`` and so on), which
@@ -88,24 +88,25 @@ skew bound from one placement to the next.
 Attempts
 --------
 
-=================================  ==========  ==========  ==========  ==========
-Figure                             1           2           3           4
-=================================  ==========  ==========  ==========  ==========
-placed, after repair (ps)          +21.4       +21.4       +21.4       (same
-                                                                       netlist)
-after the tree and repair (ps)     +38.4       +21.8       +18.9       +31.9
-hold cells added at the tree       528         -           -           -
-global route setup (ps)            +33.0       +21.4       +27.7       -
-SLVT after global route            14.3%       33.5%       29.1%       -
-final setup, flow (ps)             +13.8       stopped     +13.4       +14.4
-final hold, flow (ps)              +6.2        stopped     +5.9        +4.8
-hold buffers, final                2,075       -           2,359       1,936
-SLVT, final                        4.7%        -           6.4%        4.3%
-placed cells, final                118,057     -           108,426     112,071
-router violations                  0           -           0           0
-own checks                         spares      -           spares      pass
-                                   ports fail              ports fail
-=================================  ==========  ==========  ==========  ==========
+=================================  ========  ========  ========  ========  ========  ========
+Figure                             1         2         3         4         5         6
+=================================  ========  ========  ========  ========  ========  ========
+placed, after repair (ps)          +21.4     +21.4     +21.4     +21.1     +21.1     +21.1
+after the tree and repair (ps)     +38.4     +21.8     +18.9     +31.9     +14.9     +14.9
+tree buffers                       2,674     -         -         2,621     1,900     1,900
+hold cells added at the tree       528       -         -         555       333       333
+global route setup (ps)            +33.0     +21.4     +27.7     +36.4     +43.6     +43.6
+SLVT after global route            14.3%     33.5%     29.1%     26.5%     23.4%     23.4%
+final setup, flow (ps)             +13.8     stopped   +13.4     +14.4     +10.9     +14.1
+final hold, flow (ps)              +6.2      stopped   +5.9      +4.8      +5.3      +4.6
+hold buffers, final                2,075     -         2,359     1,936     1,178     1,178
+SLVT, final                        4.7%      -         6.4%      4.3%      3.4%      3.7%
+placed cells, final                118,057   -         108,426   112,071   110,287   110,287
+router violations                  0         -         0         0         0         0
+own checks                         spares    -         spares    pass      -         pass
+                                   ports               ports
+                                   fail                fail
+=================================  ========  ========  ========  ========  ========  ========
 
 1. Everything of the plan at once: synthesis to LVT and RVT (92,091 cells,
    estimate -129 ps against -292 ps with SLVT), 22 ps tree, SRAM clocks
@@ -139,7 +140,25 @@ own checks                         spares      -           spares      pass
 4. Attempt 3 with the input unit's two port registers drawn to within 6 um
    of their island after global placement (6.6 and 7.4 um after
    legalization). The floorplan, chain (placed and tree databases) and
-   spare checks pass. This is the grade's flow at commit 9c87d61.
+   spare checks pass. This was the grade's flow at commit 9c87d61. A clean
+   clone of 9a65a51 (the same flow) with an empty build folder built a
+   final DEF with attempt 4's checksum (da65e17af96d7ba025cb60cdd6d6533e).
+5. Attempt 4 with the tree's skew limit at 54 ps. At 22 ps the tree
+   builder reported that its reserve for what cells, legalizing and routing
+   add (46 ps) took up the whole limit, and that about 54 ps leaves room, so
+   it had balanced as tightly as it could. At 54 ps it built 1,900 buffers
+   (1,655 at the leaves) against 2,621 (2,053), with 65,183 um of clock wire
+   against 72,499 um, and its skew before routing was 27.1 ps against
+   18.4 ps. Setup after the tree's repair fell from +31.9 to +14.9 ps, but
+   the global route's repair left +43.6 ps, and the hold repairs ended with
+   1,178 cells against 1,936. Final setup was +10.9 ps: the ECO's leakage
+   recovery aimed at 12.5 ps on its estimate (it read 13.0 ps), and the
+   routed, extracted layout lost 2.1 ps from that.
+6. Attempt 5 with the leakage recovery's target at 14.5 ps, taking in the
+   2.1 ps that attempt 5 lost after the ECO: 21,753 of 25,844 SLVT cells
+   went back to LVT (22,064 in attempt 5), and the final setup was
+   +14.1 ps. The floorplan, chain and spare checks pass. This is the
+   grade's flow at commit e60841d, which release 1.5 is built from.
 
 Not done
 --------

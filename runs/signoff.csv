@@ -42,19 +42,19 @@ xtc_revb,synth_cells,84748
 xtc_revb,timed_endpoints,93244
 xtc_revb,wire_length_um,830325
 xtc_revb_fast,bench_pixels_per_cycle,1
-xtc_revb_fast,cell_area_um2,20268.4
+xtc_revb_fast,cell_area_um2,18473.8
 xtc_revb_fast,core_area_um2,61411
 xtc_revb_fast,die_area_um2,61411
 xtc_revb_fast,excepted_endpoints,340
 xtc_revb_fast,exceptions,10
-xtc_revb_fast,hold_slack_ns,0.006809
+xtc_revb_fast,hold_slack_ns,0.004652
 xtc_revb_fast,max_delays_ns,0.6451
 xtc_revb_fast,period_ns,0.6451
-xtc_revb_fast,power_mw,240.841
-xtc_revb_fast,setup_slack_ns,0.01422
-xtc_revb_fast,synth_cells,88610
+xtc_revb_fast,power_mw,236.829
+xtc_revb_fast,setup_slack_ns,0.014142
+xtc_revb_fast,synth_cells,92091
 xtc_revb_fast,timed_endpoints,93252
-xtc_revb_fast,wire_length_um,913083
+xtc_revb_fast,wire_length_um,887275
 xtc_revb_metal,bench_pixels_per_cycle,1
 xtc_revb_metal,cell_area_um2,17277.8
 xtc_revb_metal,core_area_um2,61411
