@@ -516,9 +516,10 @@ runs are recorded in runs/.
        returns the rest to LVT.
      - The gate after the tree in each attempt's record, with the SLVT
        count (runs/2026-12-24-power-recovery.rst).
-     - passes in attempts 1, 3 and 4 (+38.4, +18.9 and +31.9 ps after the
-       tree against -32 ps; SLVT 14.3% to 29.1% after global routing, 4.3%
-       to 6.4% final)
+     - passes in attempts 1 and 3 to 6 (+14.9 to +38.4 ps after the tree
+       against -32 ps; SLVT 14.3% to 29.1% after global routing, 3.4% to
+       6.4% final); release 1.5: +14.9 ps after the tree, 23.4% after
+       global routing, 3.7% final (runs/2026-12-24-release-1.5.rst)
 
    * - 45
      - The power target had no budget: fewer hold buffers and SLVT cells
@@ -526,10 +527,12 @@ runs are recorded in runs/.
      - medium
      - A budget by group written from the measurement of release 1.4, with
        the target at 5%.
-     - Power by group before and after in the attempts' record.
-     - passes on attempt 1's sign-off run (39.21 against 41.75 mW, -6.1%);
-       the saving came from logic and registers, not from the tree as
-       budgeted; not yet measured on attempt 4 or a release run
+     - Power by group before and after in the release record
+       (runs/2026-12-24-release-1.5.rst).
+     - passes: release 1.5's layout controls 37.733 against 41.745 mW
+       (-9.6%); the clock-tree buffers gave 1.30 mW of the 1.8 mW budgeted,
+       hold buffers and leakage 0.97 mW against 0.6 mW, and logic 2.60 mW
+       that the budget did not count; registers rose 0.35 mW
 
    * - 46
      - Fewer hold buffers raise the SLVT share past 32%.
@@ -538,8 +541,9 @@ runs are recorded in runs/.
        count is reported at every stage from the first placement.
      - The SLVT count in every attempt's record and the flow's own SLVT
        check.
-     - passes (4.3% to 6.4% final); attempt 2 reached 33.5% after global
-       routing and the flow stopped it
+     - passes (3.4% to 6.4% final; release 1.5: 3.7%, 23.4% at its highest
+       after global routing); attempt 2 reached 33.5% after global routing
+       and the flow stopped it
 
    * - 47
      - The SRAM clock offset shrinks more than planned at FF.
@@ -548,7 +552,8 @@ runs are recorded in runs/.
        SRAMs get a tap buffer at the tree.
      - Each SRAM's latency less its writers' at SS, TT and FF in the clock
        group report.
-     - open: attempt 1's final layout leads by 28 to 79 ps at SS and 19 to
-       52 ps at FF; the tree's report gives a least lead of 7.8 ps at FF
-       for one SRAM whose write side bounds its offset, and its write
-       inputs kept 44 hold buffers
+     - passes with a weakness: release 1.5's SRAMs lead their writers by
+       32.4 to 78.3 ps at SS and 16.7 to 48.4 ps at FF, 0.47 to 0.70 of the
+       SS lead against the plan's 0.57 to 0.63; no SRAM input has a hold
+       buffer and the least write hold slack is 21.4 ps at FF
+       (runs/2026-12-24-release-1.5.rst)

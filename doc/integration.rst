@@ -268,6 +268,14 @@ the grade's limits, so the minimum period of ``clk`` in the functional SS
 model must be at most 645.1 ps. The insertion delays, minimum periods and
 power figures in these notes are those of the two revisions only.
 
+From release 1.5 the grade's clock tree is a new one: the mean insertion
+delay of ``clk`` at the registers is about 278 ps at SS (release 1.4: about
+303 ps), its SRAMs are clocked ahead of the registers that write them, and
+its hold repairs keep 2.5 ps beyond the 8 ps of uncertainty rather than
+8 ps. A chip that balanced its tree to release 1.4's grade must take the
+insertion delay from release 1.5's Liberty views, and leave for the
+block's hold the margin that flat timing needs.
+
 What integration must honour
 ----------------------------
 

@@ -3,11 +3,11 @@ Grade xtc_revb_fast: power and area recovery, attempts
 
 Release 1.4's grade spends 14,180 hold buffers, 38,492 SLVT cells and
 41.7 mW of workload power in its layout. We measured where, changed the
-grade's flow behind its switch, and took six attempts. Release 1.5 is not
-recorded yet: no release run from a clean checkout was made of the last
-attempt (see the end). All layouts below were built in a working checkout
-into build folders of their own (``BUILD=build/fast_a1`` and so on), which
-are not in the repository.
+grade's flow behind its switch, and took six attempts. The sixth is
+release 1.5, whose release run is recorded in 2026-12-24-release-1.5.rst.
+All layouts below were built in a working checkout into build folders of
+their own (``BUILD=build/fast_a1`` and so on), which are not in the
+repository.
 
 Release 1.4, measured
 ---------------------
@@ -160,14 +160,16 @@ own checks                         spares    -         spares    pass      -    
    +14.1 ps. The floorplan, chain and spare checks pass. This is the
    grade's flow at commit e60841d, which release 1.5 is built from.
 
-Not done
---------
+After the attempts
+------------------
 
-Attempt 4 has not been through sign-off. No release run was made from a
-clean checkout, so release 1.5 is not recorded, the measurement of its
-final layout and its power by group are not taken, the timer correlation
-was run on release 1.4's layout only, and the hand-off views, the picture
-and the README's grade column still come from release 1.4. Units whose
-gated branches lie more than 15 ps from their few ungated registers: seven
-in attempt 1 (worst 31.7 ps, lane 0 iteration 2 with 5 ungated against
-404 gated registers), against two in release 1.4.
+Attempt 6's layout went through a whole sign-off run in the working
+checkout with ``--record`` (``SIGNOFF PASS xtc_revb_fast: 29 passed``,
+record not applicable while recording), and then through the release run
+from a clean checkout (2026-12-24-release-1.5.rst), which also holds its
+measurement, power by group, timer correlation and clock groups. Units
+whose gated branches lie more than 15 ps from their few ungated registers:
+nine in attempt 6 (worst 25.3 ps), five in attempt 4 (worst 25.4 ps) and
+seven in attempt 1 (worst 31.7 ps), against two in release 1.4. Attempt 2,
+the one fix tried for them, failed on SLVT. Why the late branches stay is
+given among the release record's weaknesses.

@@ -492,3 +492,37 @@ file named in the last column.
      - 108,426
      - -
      - 2026-12-24-power-recovery.rst
+   * - fast-recovery-5
+     - 2
+     - final (flow), tree with a 54 ps skew limit, not signed off
+     - +10.9 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 110,287
+     - -
+     - 2026-12-24-power-recovery.rst
+   * - fast-recovery-6
+     - 2
+     - sign-off with --record, working checkout, SIGNOFF PASS (29)
+     - +14.1 ps
+     - 0
+     - +4.7 ps
+     - 0
+     - 0
+     - 110,287
+     - 18,474 (cells)
+     - 2026-12-24-power-recovery.rst
+   * - release-1.5
+     - 2
+     - grade, clean checkout of c61a3bd, SIGNOFF PASS (30) with release bars,
+       hand-off views read back
+     - +14.1 ps
+     - 0
+     - +4.7 ps (sign-off FF)
+     - 0
+     - 0
+     - 110,287 placed
+     - 18,474 (cells)
+     - 2026-12-24-release-1.5.rst
