@@ -283,6 +283,15 @@ Picture
 ``scripts/picture.py`` (``make REVISION=FAST picture``) from the working
 checkout's final DEF, which equals this build's.
 
+Continuous integration
+----------------------
+
+CI (``.ci/run``) on a clean clone of 9256885 (this record and the README
+naming release 1.5), with an empty HOME, built both revisions, their metal
+revisions and the grade side by side, passed base-check for both bases and
+both metal revisions, and ended in ``ci: 34 passed, 0 failed`` after
+1,501 s, leaving 12 GB in ``build/``.
+
 Weaknesses
 ----------
 

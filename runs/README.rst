@@ -526,3 +526,15 @@ file named in the last column.
      - 110,287 placed
      - 18,474 (cells)
      - 2026-12-24-release-1.5.rst
+   * - ci-release-1.5
+     - 2
+     - CI of 9256885 on a clean clone with an empty HOME: both revisions, their
+       metal revisions and the grade, 34 passed, 25 min 1 s, 12 GB at the end
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24-release-1.5.rst
