@@ -33,6 +33,14 @@ foreach inst [$block getInsts] {
 proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
+# Each island's centre: the mean of its cells' centres
+set island_centres {}
+dict for {island boxes} $island_cells {
+    set centres [lmap box $boxes {box_centre $box}]
+    dict set island_centres $island [list \
+        [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 0}]] / [llength $centres]}] \
+        [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 1}]] / [llength $centres]}]]
+}
 foreach pattern {input_side.pix_in_ready* input_side.pin_valid*} {
     foreach inst [$block getInsts] {
         if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![string match SDFH* [[$inst getMaster] getName]]} {
@@ -40,10 +48,8 @@ foreach pattern {input_side.pix_in_ready* input_side.pin_valid*} {
         }
         lassign [box_centre [$inst getBBox]] x y
         set nearest inf
-        dict for {island boxes} $island_cells {
-            set centres [lmap box $boxes {box_centre $box}]
-            set cx [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 0}]] / [llength $centres]}]
-            set cy [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 1}]] / [llength $centres]}]
+        dict for {island centre} $island_centres {
+            lassign $centre cx cy
             set distance [expr {hypot($x - $cx, $y - $cy)}]
             if {$distance < $nearest} {
                 set nearest $distance
