@@ -20,7 +20,10 @@ c61a3bd records in ``runs/signoff.csv``. Then ``make signoff-fast
 SIGNOFF_FLAGS=--release`` ran the whole sign-off, the grade's own checks,
 the pin comparison with revision B and the design file check (29 min
 48 s). ``make handoff-fast`` wrote the hand-off views and read them back
-(2 min 32 s).
+(2 min 32 s). A later commit, ec71292, works out each spare island's
+centre once in the grade's placement hook instead of once per port
+register; the grade rebuilt from synthesis at that commit gave the same
+final DEF checksum.
 
 Verdicts
 --------
@@ -290,7 +293,8 @@ CI (``.ci/run``) on a clean clone of 9256885 (this record and the README
 naming release 1.5), with an empty HOME, built both revisions, their metal
 revisions and the grade side by side, passed base-check for both bases and
 both metal revisions, and ended in ``ci: 34 passed, 0 failed`` after
-1,501 s, leaving 12 GB in ``build/``.
+1,501 s, leaving 12 GB in ``build/``. CI of ec71292 (the placement hook's
+island centres worked out once) passed the same 34 steps in 1,556 s.
 
 Weaknesses
 ----------
