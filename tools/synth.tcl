@@ -20,15 +20,21 @@ foreach flavour $flavours {
         read_liberty $libraries/asap7sc7p5t_[format $group $flavour].lib.gz
     }
 }
-read_liberty $libraries/fakeram_256x128.lib
-read_liberty $libraries/fakeram_256x64.lib
+set sram_macros {fakeram_256x128 fakeram_256x64}
+if {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne ""} {
+    set sram_macros $::env(SRAM_MACROS)
+}
+foreach macro $sram_macros {
+    read_liberty $libraries/$macro.lib
+}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef -library $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef -library $platform/lef/fakeram_256x128.lef
-read_lef -library $platform/lef/fakeram_256x64.lef
+foreach macro $sram_macros {
+    read_lef -library $platform/lef/$macro.lef
+}
 source $platform/setRC.tcl
 
 # Cells to leave out
