@@ -14,8 +14,9 @@
 #   make signoff-fast         the grade to GDS, its whole sign-off run, own
 #                             checks and the pin comparison with revision B
 #
-# REVISION=B selects revision B for the stage targets (default A), and
-# REVISION=FAST the 1.55 GHz grade xtc_revb_fast in revision B's outline.
+# REVISION=B selects revision B for the stage targets (default A),
+# REVISION=FAST the 1.55 GHz grade xtc_revb_fast in revision B's outline, and
+# REVISION=WIDE the derivative xtc_revb_wide with 256x256 line-buffer SRAMs.
 #
 # A stage reruns only when the checksum of its inputs changes (scripts,
 # constraints, the database before it and its make variables).
@@ -41,6 +42,7 @@ GRADE_SCRIPTS :=
 PINS_TABLE :=
 SYNTH_EFFORT :=
 SYNTH_FLAVOURS :=
+SRAM_MACROS := fakeram_256x128 fakeram_256x64
 revision_value = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
 ifeq ($(REVISION),A)
 UTILIZATION := $(call revision_value,UTILIZATION,58)
@@ -71,14 +73,33 @@ GRADE_CONSTRAINTS := constraints/xtc_revb_fast_flow.sdc constraints/xtc_revb_fas
 GRADE_SCRIPTS := $(sort $(wildcard flow/fast/*.tcl))
 PINS_SOURCE := build/xtc_revb/final.odb
 PINS_TABLE := $(BUILD)/pins_revb.txt
+else ifeq ($(REVISION),WIDE)
+# The derivative with one 256x256 SRAM per line-buffer bank (xtc_revb_wide)
+# in revision B's slot, synthesized from its own file list at the released
+# period, and laid out with the grade's methods through the hooks of
+# flow/wide/, which take most of theirs from flow/fast/.
+UTILIZATION := $(call revision_value,UTILIZATION,64)
+CORE_OUTLINE := $(call revision_value,CORE_OUTLINE,0 11.34 583.2 116.64)
+BUILD := $(call revision_value,BUILD,build/xtc_revb_wide)
+SYNTH_BUILD := $(BUILD)
+SIGNOFF_CONFIG := signoff/xtc_revb_wide.toml
+FLOW_GRADE := wide
+FLOW_SDC := constraints/xtc_revb_wide_flow.sdc
+SYNTH_EFFORT := high
+SYNTH_FLAVOURS := LVT RVT
+SRAM_MACROS := fakeram7_256x256 fakeram_256x64
+GRADE_CONSTRAINTS := constraints/xtc_revb_wide_flow.sdc constraints/xtc_revb_wide_func.sdc constraints/xtc_revb_wide_shift.sdc
+GRADE_SCRIPTS := $(sort $(wildcard flow/wide/*.tcl flow/fast/*.tcl))
+PINS_SOURCE := build/xtc_revb/final.odb
+PINS_TABLE := $(BUILD)/pins_revb.txt
 else
-$(error REVISION is A, B or FAST, not $(REVISION))
+$(error REVISION is A, B, FAST or WIDE, not $(REVISION))
 endif
 NETLIST := $(SYNTH_BUILD)/synth/xtc.v
 # A metal revision is built beside its base.
 METAL_BUILD := $(BUILD)_metal
 export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM NETLIST
-export FLOW_GRADE FLOW_SDC PINS_TABLE
+export FLOW_GRADE FLOW_SDC PINS_TABLE SRAM_MACROS
 
 include tools/tools.mk
 include tools/checks.mk
@@ -92,8 +113,13 @@ BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(
 CONSTRAINTS := constraints/xtc_common.sdc constraints/xtc_flow.sdc constraints/xtc_func.sdc constraints/xtc_shift.sdc \
   $(GRADE_CONSTRAINTS)
 SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS) $(GRADE_SCRIPTS)
-# Synthesis takes the base's function for the revisions and rtl/ for a grade.
-SYNTH_RTL := $(if $(FLOW_GRADE),$(RTL),$(BASE_RTL))
+# The derivative's file list: rtl/ with its own line buffer, input unit and
+# 256x256 wrapper in place of the released line buffer, input unit and
+# 256x128 wrapper
+WIDE_RTL := $(sort $(filter-out rtl/xtc_line_buffer.sv rtl/xtc_input.sv rtl/xtc_sram_256x128.sv,$(RTL)) $(wildcard rtl/wide/*.sv))
+# Synthesis takes the base's function for the revisions, rtl/ for the grade
+# and its own file list for the derivative.
+SYNTH_RTL := $(if $(filter wide,$(FLOW_GRADE)),$(WIDE_RTL),$(if $(FLOW_GRADE),$(RTL),$(BASE_RTL)))
 
 .PHONY: ci signoff-fast check-spares-metal check-masks handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells measure clean FORCE
@@ -144,7 +170,7 @@ $(PINS_TABLE): $(BUILD)/pins_revb.sum
 	PINS_DB=$(PINS_SOURCE) $(call run_layout,scripts/pin_query.tcl,$(BUILD)/pins_revb.log) || \
 	    { tail -5 $(BUILD)/pins_revb.log; rm -f $@; exit 1; }
 $(PINS_SOURCE):
-	env -u FLOW_GRADE -u FLOW_SDC -u PINS_TABLE $(MAKE) --no-print-directory REVISION=B final
+	env -u FLOW_GRADE -u FLOW_SDC -u PINS_TABLE -u SRAM_MACROS $(MAKE) --no-print-directory REVISION=B final
 endif
 $(eval $(call layout_stage,floorplan,$(NETLIST) $(PINS_TABLE) flow/neighbour_vote.tcl,UTILIZATION=$(UTILIZATION) CORE_OUTLINE=$(CORE_OUTLINE)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
@@ -279,14 +305,21 @@ $(METAL_BUILD)/xtc.gds: $(METAL_BUILD)/final.odb scripts/gds.py
 metal: $(METAL_BUILD)/xtc.gds $(METAL_BUILD)/reports/final.txt
 
 # Base layers against the checksum that release 1.2 recorded, for the base
-# and for its metal revision
+# and for its metal revision, and the grade's whole final DEF against release
+# 1.5's
 BASE_LAYERS_RECORD ?= eco/base_layers.txt
+RELEASE_DEF_RECORD ?= eco/release_defs.txt
+ifeq ($(FLOW_GRADE),fast)
+base-check:
+	@python3 scripts/base_layers.py check-file $(BUILD)/final.def $(RELEASE_DEF_RECORD) $(notdir $(BUILD))
+else
 base-check:
 	@status=0; \
 	for def in $(BUILD)/final.def $(METAL_BUILD)/final.def; do \
 	    [ -f $$def ] || { echo "FAIL base-layers: no $$def"; status=1; continue; }; \
 	    python3 scripts/base_layers.py check $$def $(BASE_LAYERS_RECORD) $(notdir $(BUILD)) || status=1; \
 	done; exit $$status
+endif
 
 # Nets and masks that the metal revision changed against its base: every
 # changed net must be one that the metal stage touched, and every changed

@@ -13,9 +13,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The SRAMs have a typical view only, so they take twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+# The SRAMs have a typical view only, so they take twice the derate. The
+# wide derivative names its own masters.
+if {![info exists sram_masters]} {
+    set sram_masters {*/fakeram_256x128 */fakeram_256x64}
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells $sram_masters]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells $sram_masters]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -599,3 +599,119 @@ APB, 4 ns each way at 10 ns           no concern
 
 Figures that involve the SRAMs rest on their typical-only view and are
 estimates.
+
+Derivative with wide line-buffer SRAMs
+--------------------------------------
+
+The derivative ``xtc_revb_wide`` takes revision B's slot (outline, pins and
+die area) and release 1.3's function, and builds each line-buffer bank from
+one fakeram7_256x256 instead of two 256x128s. A lane then has two line-buffer
+macros instead of four, and the block 18 SRAMs instead of 24. Its clock is
+``clk`` at 677.9 ps. The units below change, as files of their own under
+``rtl/wide/`` with the released module names and ports, which its file list
+picks in place of the released ones. Every other file is rtl/'s.
+
+==========================  ================================================
+File                        Change
+==========================  ================================================
+``xtc_line_buffer.sv``      one 256x256 per bank, stores by read-modify-write
+``xtc_sram_256x256.sv``     wrapper of the fakeram7_256x256 macro
+``xtc_input.sv``            ``line_written`` four cycles later
+==========================  ================================================
+
+Organization
+~~~~~~~~~~~~
+
+Bank b of a lane is one 256x256 macro. Word {view[1:0], w[5:0]} holds word w
+of view view[1:0] in bits 119 to 0 and word w of view view[1:0] + 4 in bits
+247 to 128, with bits 127 to 120 and 255 to 248 zero. Within each half, the
+columns sit as in the released memories. A fetch reads both halves in one
+access, so the fetch schedule, the read latency and the bank select are
+unchanged.
+
+Store path
+~~~~~~~~~~
+
+The macro has no write mask, so a store must leave the other half of its word
+as it was. A store is therefore a read of the word followed, in the next
+cycle, by a write of the new half together with the other half as read. The
+read data goes straight back into the write data of the same macro, through a
+select on the stored half. Each half then changes only when its own view is
+stored, exactly as with two 256x128s, and the memory contents after every
+store (short words and malformed lines included) equal the released design's.
+
+Stores leave the packer as in the released design, at most one a cycle. The
+store path has two stages:
+
+* the write stage, which holds the store whose read was made in the cycle
+  before, with its bank, half, address and packed word, and
+* the waiting stage, which holds one store that arrived while the write stage
+  was busy.
+
+A store is read in the cycle it leaves the packer if nothing waits and no
+write is due, from the waiting stage otherwise, and written in the next cycle.
+Since C is at least 12, two stores only come back to back when C mod 12 = 1,
+where a view's one-column last word follows its previous word in the next
+cycle. The path holds both and drains them in four cycles:
+
+=======  ===================  =====================
+Cycle    first store          second store
+=======  ===================  =====================
+s        read                 packed
+s + 1    write                waits
+s + 2                         read
+s + 3                         write
+=======  ===================  =====================
+
+The next store comes twelve cycles after the second at the earliest, so two
+stages are enough.
+An assertion in the line buffer checks that a store never arrives while one
+waits and the write stage is busy.
+
+Reset. A core reset empties the store path at its first edge, as it empties
+the packer. A write that is due in the reset cycle still goes out, as the
+released design's store does, but a store that has been read and not yet
+written is dropped, and its word keeps both halves as they were, since no
+write goes out without its read. Every line after the reset stores every word
+that its fetches read, so a dropped store is never read.
+
+Hand-over
+~~~~~~~~~
+
+The read side starts a line after ``line_written``, which the input unit
+raises a fixed delay after it took the line's last pixel. In the released
+design the delay is three cycles, and a bank's first fetch reaches the macro
+two edges after the line's last write. At C = 13, with the view's last two
+columns taken in cycles t - 1 and t, the last two stores are written at the
+ends of t + 5 and t + 6 and the first fetch at the end of t + 8. The released
+comment in the input unit spoke of four cycles, and the trace of the released
+design in the derivative's directed tests shows the two edges, so the comment
+now says two.
+
+With a read and a write per store, the last write of the derivative falls at
+the end of t + 8, on the fetch. The input unit's delay therefore grows by the
+store path's worst case, four cycles, to seven: the first fetch comes at the
+end of t + 12, four edges after the last write. The line buffer keeps its
+assertion that a store access and a fetch never meet in one macro, and the
+directed tests drive the back-to-back case against the hand-over.
+
+Each line starts four cycles later than in the released design. The delay
+does not accumulate, since the read side still runs at one pixel a cycle,
+and the bank release keeps at least about 100 cycles of margin (C = 12k + 1),
+so the rule for ``pix_in_ready`` and the throughput stand.
+
+Latency
+~~~~~~~
+
+The latency rule counts from the first line-buffer read of a line, which is
+the read side's fetch. A store's read is not such a read. The released
+latency check takes the first access with the write enable low under the
+256x128 hierarchy, so the derivative has a latency check of its own that
+counts from the fetch request at the line buffer's ports. The latency from
+the fetch to the pins is the released one (22 cycles at two iterations).
+
+Timing of the store path. The read data returns into the write data of the
+same macro. At SS, 677.9 ps less 20 ps of uncertainty, 240 ps of clock to
+output (218 ps with a 10% derate) and 50 ps of setup leave about 368 ps for
+the select and the wire. At FF the path holds by about 218 ps against 58 ps,
+both ends on one clock pin.

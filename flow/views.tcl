@@ -11,7 +11,11 @@ set lefs [list $tech_lef]
 foreach flavour {R L SL} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-lappend lefs $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef
+# SRAM masters, the derivative's where make names them
+set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram_256x128 fakeram_256x64"}]
+foreach macro $sram_macros {
+    lappend lefs $platform/lef/$macro.lef
+}
 
 set libraries {}
 foreach flavour {LVT RVT SLVT} {
@@ -20,4 +24,6 @@ foreach flavour {LVT RVT SLVT} {
         lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour].lib.gz
     }
 }
-lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+foreach macro $sram_macros {
+    lappend libraries $platform/lib/NLDM/$macro.lib
+}

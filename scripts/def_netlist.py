@@ -6,7 +6,7 @@ import sys
 
 PLATFORM = os.environ.get("PLATFORM", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 LEFS = [f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")] + \
-    ["lef/fakeram_256x128.lef", "lef/fakeram_256x64.lef"]
+    [f"lef/{name}.lef" for name in os.environ.get("SRAM_MACROS", "fakeram_256x128 fakeram_256x64").split()]
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 

@@ -11,6 +11,9 @@ import sys
 
 import klayout.db as db
 
+# SRAM masters, the derivative's where make names them
+sram_macros = os.environ.get("SRAM_MACROS", "fakeram_256x128 fakeram_256x64").split()
+
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -22,7 +25,7 @@ lefdef.paths_relative_to_cwd = True
 lefdef.read_lef_with_def = False
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + \
     sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) + \
-    [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
+    [os.path.join(platform, "lef", name + ".lef") for name in sram_macros]
 lefdef.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
 
 # Placement blockages and regions are no mask layers.
@@ -34,7 +37,7 @@ layout.read(getattr(sys.modules[__name__], "def"), options)
 
 # Every placed cell must have a layout, or be an SRAM
 empty = [cell.name for cell in layout.each_cell()
-         if cell.is_empty() and not cell.name.startswith("fakeram_")]
+         if cell.is_empty() and cell.name not in sram_macros]
 if empty:
     print("Cells without a layout: " + " ".join(sorted(empty)[:20]))
     sys.exit(1)

@@ -13,13 +13,16 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# SRAM masters, the derivative's where make names them
+sram_macros = os.environ.get("SRAM_MACROS", "fakeram_256x128 fakeram_256x64").split()
+
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.paths_relative_to_cwd = True
 lefdef.read_lef_with_def = False
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + \
     sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) + \
-    [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
+    [os.path.join(platform, "lef", name + ".lef") for name in sram_macros]
 lefdef.produce_routing = False
 lefdef.produce_special_routing = False
 lefdef.produce_via_geometry = False
@@ -47,7 +50,7 @@ for path in lefdef.lef_files:
 
 # Kinds of cells, by master name; None leaves the cell out
 def kind(name):
-    if name.startswith("fakeram_"):
+    if name in sram_macros:
         return "sram"
     if re.match(r"(DECAP|FILLER|TAPCELL|VIA)", name):
         return None

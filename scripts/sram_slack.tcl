@@ -37,7 +37,7 @@ proc worst {kind corner args} {
 }
 
 # Write side ends at the SRAMs' inputs, read side starts at their outputs
-set macros [get_cells -filter "ref_name =~ fakeram_*" *]
+set macros [get_cells -filter "ref_name =~ fakeram*" *]
 if {[llength $macros] == 0} {
     puts "FAIL sram slack: no SRAMs in $build/final.odb"
     exit 1

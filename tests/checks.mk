@@ -3,7 +3,7 @@
 CHECKS ?= $(BUILD)/checks
 CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
 CELL_MODELS ?= $(PLATFORM)/verilog/stdcell
-MACRO_MODELS ?= sim/fakeram_256x128.v sim/fakeram_256x64.v
+MACRO_MODELS ?= $(foreach macro,$(SRAM_MACROS),sim/$(macro).v)
 
 # The RTL instantiates only the clock gate cell. Its kit model needs the
 # primitives that the buffer file defines.
@@ -38,11 +38,11 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
   $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
-  $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+  $(foreach macro,$(SRAM_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
 
 .PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest \
 	measure-selftest
-.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-release-def-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
 checks: check-four-state check-latency check-scan check-equivalence
@@ -377,6 +377,16 @@ check-base-selftest:
 	@! cmp -s $(BUILD)/final.def $(BASE_SELFTEST)/final.def || { echo "FAIL selftest base-layers: the case changed nothing"; exit 1; }
 	@python3 scripts/base_layers.py check $(BASE_SELFTEST)/final.def $(BASE_LAYERS_RECORD) $(notdir $(BUILD)) > $(BASE_SELFTEST)/check.log 2>&1; \
 	  sh tests/expect_failure.sh base-layers 'not .*recorded' $$? $(BASE_SELFTEST)/check.log
+	@rm -f $(BASE_SELFTEST)/final.def
+
+# The grade's whole-DEF checksum on a copy of its final DEF with one fill cell
+# flipped
+check-release-def-selftest:
+	@rm -rf $(BASE_SELFTEST) && mkdir -p $(BASE_SELFTEST)
+	@sed -f tests/cases/base_layers_fill_flipped.sed $(BUILD)/final.def > $(BASE_SELFTEST)/final.def
+	@! cmp -s $(BUILD)/final.def $(BASE_SELFTEST)/final.def || { echo "FAIL selftest release-def: the case changed nothing"; exit 1; }
+	@python3 scripts/base_layers.py check-file $(BASE_SELFTEST)/final.def $(RELEASE_DEF_RECORD) $(notdir $(BUILD)) > $(BASE_SELFTEST)/check.log 2>&1; \
+	  sh tests/expect_failure.sh release-def 'not .*recorded' $$? $(BASE_SELFTEST)/check.log
 	@rm -f $(BASE_SELFTEST)/final.def
 
 # Metal ECO with a patch that asks for more inverters than the islands in

@@ -1,0 +1,3 @@
+# Derivative hook of the hold repairs, as the grade has it
+
+source flow/fast/hold.tcl
