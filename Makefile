@@ -13,6 +13,9 @@
 #   make handoff-fast         hand-off views of the 1.55 GHz grade
 #   make signoff-fast         the grade to GDS, its whole sign-off run, own
 #                             checks and the pin comparison with revision B
+#   make handoff-wide         hand-off views of the derivative xtc_revb_wide
+#   make signoff-wide         the derivative to GDS, its whole sign-off run,
+#                             own checks and the pin comparison with revision B
 #
 # REVISION=B selects revision B for the stage targets (default A),
 # REVISION=FAST the 1.55 GHz grade xtc_revb_fast in revision B's outline, and
@@ -121,7 +124,7 @@ WIDE_RTL := $(sort $(filter-out rtl/xtc_line_buffer.sv rtl/xtc_input.sv rtl/xtc_
 # and its own file list for the derivative.
 SYNTH_RTL := $(if $(filter wide,$(FLOW_GRADE)),$(WIDE_RTL),$(if $(FLOW_GRADE),$(RTL),$(BASE_RTL)))
 
-.PHONY: ci signoff-fast check-spares-metal check-masks handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
+.PHONY: ci signoff-fast signoff-wide check-spares-metal check-masks handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells measure clean FORCE
 all: gds
 
@@ -371,6 +374,15 @@ signoff-fast:
 	$(MAKE) --no-print-directory REVISION=FAST place signoff-revision || status=1; \
 	$(MAKE) --no-print-directory check-pins-fast check-design-file || status=1; \
 	echo "make signoff-fast: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+# Sign-off of the derivative, after revision B's layout that gives its pins
+signoff-wide:
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=B final || status=1; \
+	$(MAKE) --no-print-directory REVISION=WIDE place signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=WIDE check-pins-wide check-design-file-wide check-wide-line-buffer check-wide-handover || status=1; \
+	echo "make signoff-wide: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 signoff:

@@ -38,7 +38,7 @@ mkdir -p $(HANDOFF_WORK) && \
   status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status; }
 endef
 
-.PHONY: handoff-views handoff-fast check-handoff check-handoff-selftest
+.PHONY: handoff-views handoff-fast handoff-wide check-handoff check-handoff-selftest
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_RECORDS)
 	@$(handoff_check)
@@ -49,6 +49,10 @@ check-handoff:
 # The 1.55 GHz grade, in its own build folder, against its own limits
 handoff-fast:
 	$(MAKE) --no-print-directory REVISION=FAST handoff-views HANDOFF_LIMITS=signoff/xtc_revb_fast.limits.toml
+
+# The wide derivative, in its own build folder, against its own limits
+handoff-wide:
+	$(MAKE) --no-print-directory REVISION=WIDE handoff-views HANDOFF_LIMITS=signoff/xtc_revb_wide.limits.toml
 
 # Routed inputs
 $(HANDOFF_WORK)/inputs.sum: FORCE

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""A grade's design file against design.json and the grade's constraints."""
+"""A grade's design file against design.json and the grade's constraints.
+
+A derivative that replaces files or macros names each pair with --swap; the
+released entry is then expected in its place."""
 
 import argparse
 import json
@@ -22,6 +25,8 @@ def main():
     parser.add_argument("grade", help="the grade's design file")
     parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
     parser.add_argument("--flow-sdc", required=True, help="the grade's flow constraints")
+    parser.add_argument("--swap", action="append", default=[], metavar="RELEASED=OWN",
+                        help="a file or macro of design.json that the grade replaces")
     arguments = parser.parse_args()
 
     try:
@@ -46,8 +51,18 @@ def main():
     if grade.get("flow", {}).get("sdc") != [arguments.flow_sdc]:
         faults.append(f"flow.sdc is {grade.get('flow', {}).get('sdc')}, not ['{arguments.flow_sdc}']")
 
-    # Everything else as design.json has it
+    # Everything else as design.json has it, with the swapped entries
     released = json.loads(json.dumps(design))
+    for swap in arguments.swap:
+        old, _, new = swap.partition("=")
+        found = False
+        for key in ("files", "macros"):
+            entries = released.get(key, [])
+            if old in entries:
+                entries[entries.index(old)] = new
+                found = True
+        if not found or not new:
+            faults.append(f"swap {swap} names no file or macro of {arguments.design}")
     copy = json.loads(json.dumps(grade))
     for entry in (released, copy):
         entry.get("flow", {}).pop("sdc", None)
@@ -64,8 +79,9 @@ def main():
     if faults:
         print(f"FAIL check-design-file: {arguments.grade} departs from {arguments.design} in {len(faults)} ways")
         return 1
+    swapped = f", {len(arguments.swap)} files and macros swapped" if arguments.swap else ""
     print(f"PASS check-design-file: {arguments.grade} is {arguments.design} with clk at {period:g} ns "
-          f"and flow constraints {arguments.flow_sdc}")
+          f"and flow constraints {arguments.flow_sdc}{swapped}")
     return 0
 
 

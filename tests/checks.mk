@@ -40,12 +40,13 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
   $(foreach macro,$(SRAM_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
 
-.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest \
+.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest check-design-file-wide check-design-file-wide-selftest check-pins-wide \
 	measure-selftest
 .PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-release-def-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
-checks: check-four-state check-latency check-scan check-equivalence
+# The derivative's latency check counts from the line buffer's fetch.
+checks: check-four-state $(if $(filter wide,$(FLOW_GRADE)),check-wide-latency,check-latency) check-scan check-equivalence
 
 check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest \
@@ -203,6 +204,29 @@ check-design-file-selftest:
 	  $(call DESIGN_FILE_CHECK,$$copy) > $(CHECKS)/selftest/design_file/$$name.log 2>&1; \
 	  sh tests/expect_failure.sh $$name "$$pattern" $$? $(CHECKS)/selftest/design_file/$$name.log || exit 1; \
 	done
+
+# The derivative's design file: design.json with its own line buffer, input
+# unit, wrapper and macro, clk at its period and its flow constraints. The
+# self-test keeps the released line buffer in a copy.
+WIDE_DESIGN_FILE_CHECK = python3 scripts/check_design_file.py design.json $(1) \
+  --sdc constraints/xtc_revb_wide_func.sdc --flow-sdc constraints/xtc_revb_wide_flow.sdc \
+  --swap rtl/xtc_line_buffer.sv=rtl/wide/xtc_line_buffer.sv --swap rtl/xtc_input.sv=rtl/wide/xtc_input.sv \
+  --swap rtl/xtc_sram_256x128.sv=rtl/wide/xtc_sram_256x256.sv --swap fakeram_256x128=fakeram7_256x256
+
+check-design-file-wide:
+	@$(call WIDE_DESIGN_FILE_CHECK,designs/xtc_revb_wide.json)
+
+check-design-file-wide-selftest:
+	@mkdir -p $(CHECKS)/selftest/design_file
+	@copy=$(CHECKS)/selftest/design_file/design_wide_line_buffer.json; \
+	  sed -f tests/cases/design_wide_line_buffer.sed designs/xtc_revb_wide.json > $$copy; \
+	  if cmp -s $$copy designs/xtc_revb_wide.json; then echo "FAIL selftest design_wide_line_buffer: the case changed nothing"; exit 1; fi; \
+	  $(call WIDE_DESIGN_FILE_CHECK,$$copy) > $(CHECKS)/selftest/design_file/design_wide_line_buffer.log 2>&1; \
+	  sh tests/expect_failure.sh design_wide_line_buffer "files differ" $$? $(CHECKS)/selftest/design_file/design_wide_line_buffer.log
+
+# The derivative against revision B: every pin in place on all four edges
+check-pins-wide:
+	@python3 scripts/compare_pins.py --exact $(PINS_GRADE_REFERENCE) build/xtc_revb_wide/final.def
 
 # Measurements of a layout on planted faults: copies of its final DEF or of
 # the sign-off's instance power with a case's edit (tests/cases/measure_*.sed),
