@@ -107,6 +107,8 @@ export FLOW_GRADE FLOW_SDC PINS_TABLE SRAM_MACROS
 include tools/tools.mk
 include tools/checks.mk
 include tests/checks.mk
+include tests/wide.mk
+include tests/correlation.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 # Release 1.2's function, which the base layers carry: rtl/ with the files
@@ -118,8 +120,9 @@ CONSTRAINTS := constraints/xtc_common.sdc constraints/xtc_flow.sdc constraints/x
 SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS) $(GRADE_SCRIPTS)
 # The derivative's file list: rtl/ with its own line buffer, input unit and
 # 256x256 wrapper in place of the released line buffer, input unit and
-# 256x128 wrapper
-WIDE_RTL := $(sort $(filter-out rtl/xtc_line_buffer.sv rtl/xtc_input.sv rtl/xtc_sram_256x128.sv,$(RTL)) $(wildcard rtl/wide/*.sv))
+# 256x128 wrapper. The three are named, so that a missing one stops the build.
+WIDE_RTL := $(sort $(filter-out rtl/xtc_line_buffer.sv rtl/xtc_input.sv rtl/xtc_sram_256x128.sv,$(RTL)) \
+  rtl/wide/xtc_line_buffer.sv rtl/wide/xtc_input.sv rtl/wide/xtc_sram_256x256.sv)
 # Synthesis takes the base's function for the revisions, rtl/ for the grade
 # and its own file list for the derivative.
 SYNTH_RTL := $(if $(filter wide,$(FLOW_GRADE)),$(WIDE_RTL),$(if $(FLOW_GRADE),$(RTL),$(BASE_RTL)))

@@ -668,12 +668,14 @@ stages are enough.
 An assertion in the line buffer checks that a store never arrives while one
 waits and the write stage is busy.
 
-Reset. A core reset empties the store path at its first edge, as it empties
-the packer. A write that is due in the reset cycle still goes out, as the
-released design's store does, but a store that has been read and not yet
-written is dropped, and its word keeps both halves as they were, since no
-write goes out without its read. Every line after the reset stores every word
-that its fetches read, so a dropped store is never read.
+Reset. A core reset stops new stores at once, as it stops the packer, but
+the store path finishes every store that had left the packer before the
+reset. Those reads and writes go ahead during reset, which takes at most four
+cycles, so the memory contents equal the released design's for a reset in
+any cycle. The path is then cleared from the fifth cycle of reset, which the
+minimum reset length of 16 cycles leaves room for. The clear waits for four
+reset cycles in a row, counted by a shift register of the reset, which needs
+no reset of its own, so the path also leaves an unknown start state.
 
 Hand-over
 ~~~~~~~~~

@@ -111,9 +111,14 @@ module xtc_line_buffer (
 
   // Store path
   // A store is read in the cycle it arrives unless a write is due or one
-  // waits, and written in the next cycle. A core reset empties the path at
-  // once: a store that has been read but not written is dropped with its
-  // word intact, and a write due in the reset cycle still goes out.
+  // waits, and written in the next cycle. A core reset stops new stores at
+  // once, as it stops the packer, but the path finishes those it holds, which
+  // takes at most four cycles, and is cleared from the fifth cycle of reset.
+  // That keeps the memory contents equal to the released design's, and the
+  // reset history, which needs no reset of its own, takes the path out of an
+  // unknown start state.
+  logic [3:0]   reset_history;
+  logic         store_clear;
   logic         waiting_valid;
   logic         waiting_clk;
   logic         waiting_bank;
@@ -143,8 +148,13 @@ module xtc_line_buffer (
   assign store_read_address = read_waiting ? waiting_address : store_address;
   assign store_read_word = read_waiting ? waiting_word : pack;
 
+  always_ff @(posedge clk)
+    reset_history <= {reset_history[2:0], reset};
+
+  assign store_clear = reset && &reset_history;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (store_clear) begin
       waiting_valid <= 1'b0;
       writing_valid <= 1'b0;
     end else begin
