@@ -236,8 +236,9 @@ module xtc_input (
     write_code <= head_data;
   end
 
-  // Line done, delayed so that the lanes see a bank's first fetch at least
-  // four cycles after its last write
+  // Line done, delayed so that a bank's first fetch reaches its memory two
+  // edges after the line's last write (at C = 13, written at the end of t + 6
+  // and fetched at the end of t + 8)
   always_ff @(posedge clk) begin
     if (reset) begin
       line_done_delay <= '0;
