@@ -71,6 +71,14 @@ high and the output delivers one pixel per cycle from its first pixel on.
 ``pix_out_valid`` is low during a core reset. The output order is the input
 order. No pixel is lost or repeated whatever ``pix_out_ready`` does.
 
+In the derivative ``xtc_revb_wide`` (one 256x256 SRAM per line-buffer
+bank), the first output pixel of each line leaves four cycles later than in
+the released design, counted from the line's last input pixel, since the read
+side starts the line four cycles later. The delay is constant and does not add up
+over lines, so the rule for ``pix_in_ready``, one pixel per cycle and the
+latency from the first line-buffer read of a line to its first output pixel
+are those above. Every other port behaves as in the released design.
+
 The eye word has no ready. A word applies to output line N when it is
 accepted up to and including the cycle in which the first pixel of input line
 N is accepted, and to line N + 1 when later. Of several, the last wins. After
