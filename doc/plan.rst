@@ -717,3 +717,72 @@ same macro. At SS, 677.9 ps less 20 ps of uncertainty, 240 ps of clock to
 output (218 ps with a 10% derate) and 50 ps of setup leave about 368 ps for
 the select and the wire. At FF the path holds by about 218 ps against 58 ps,
 both ends on one clock pin.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps revision B's outline, strips, pins and kernel SRAMs,
+and only the line-buffer column changes. Each lane's two 256x256s stand
+against the north edge side by side, bank 0 MY and bank 1 R0, and face one
+shared pin channel. They share it because the bank select takes the read
+data of both macros and the store path merges each macro's read data into its
+own write data, so the logic that all 1,046 signal pins (523 a macro) join
+lies south of the column. A released channel took 534 (267 a macro). Two
+channels, one for each macro, would need the same width in all and gain
+nothing.
+
+The lane is at most (583.20 - 2 x 12) / 3 = 186.4 um wide. The 84 um column
+and the 42 um kernel SRAMs cannot share an x range, because 126 um is more
+than the 103.68 um between the kernel SRAMs' raised foot and the north edge.
+The margins (2 x 4 um), the two macros (66.5 um) and the kernel group
+(4 x 16.72 + 2 x 10 + 0.096 = 86.98 um) leave at most 24.9 um for the channel,
+and lane 1's bank 1 must also stay clear of ``clk`` at x = 291.6 um, which
+caps it at about 22.5 um.
+
+The macros obstruct M1 to M4 only. A wire leaves the channel through its
+open south end on M3, M5 or M7, or over a macro on M6. The table counts the
+free tracks of each layer, less the core grid's straps and the M3 under the
+M5 straps' via stacks. The released channels carried their 534 pins with no
+overflow at 0.89 to 0.92 pins a mouth track (about 53 pins a um), and at that
+density 1,046 pins need about 20 um (19.4 to 20.1 um). One M5 track for each
+pin would need 50.2 um, so every escape layer counts. We take 22 um (22.04 um
+on the M5 grid), which leaves 0.81 pins a mouth track and keeps ``clk``
+0.54 um clear of lane 1's bank 1. M6 over the two macros adds 1,121 free
+tracks along each, 2,242 for the shared channel, where a released channel
+shared its back-to-back pair with its neighbour. The width therefore comes
+from the mouth, and neither the kernel channels nor the strips give any up.
+
+=====================  ===========  ==============  ==============  ==============
+Layer                  Pitch (um)   Tracks a um,    Released        Derivative
+                                    less straps     channel         channel
+=====================  ===========  ==============  ==============  ==============
+M3                     0.036        25.6            254 to 266      564
+M5                     0.048        19.4            192 to 200      427
+M7                     0.064        13.6            136             298 to 304
+Mouth                                               582 to 602      1,289 to 1,295
+Pins                                                534             1,046
+Pins a mouth track                                  0.89 to 0.92    0.81
+=====================  ===========  ==============  ==============  ==============
+
+On the placed derivative the router sends about 400 to 570 of a channel's wires
+through its mouth, 26% to 52% of the mouth's tracks on each of M3, M5 and
+M7, and ends with no overflow.
+
+Spare cells. The derivative keeps the 24 islands and their reach. Its line
+buffers leave one channel a lane, with one island half way up it, so the
+island of the released second channel goes north of the kernel SRAMs. Two
+islands sit there, a quarter and three quarters of the way from the line
+buffers to the next lane's line buffers (the east strip for lane 2), 70% of
+the way from the kernel SRAMs' top to the north edge. One island in the
+middle, as released, left the region's corners by the line buffers and by
+the next lane up to 51.5 um from an island. With two, no logic cell of the
+placed derivative lies more than 43.2 um from one.
+
+Power. The SRAM grid takes the 256x256s as it took the 256x128s, with M5
+straps every 2.7 um over each macro. On the first floorplan, counting 10 mW
+for each 256x256 and 3 mW for each 256x64 and feeding the grid at the M7
+points of the sign-off configuration, the layout tool's static analysis of
+the SRAMs alone gives at most 2.5 mV on VDD and 2.8 mV on VSS at a 256x256's
+pins, against 2.5 and 3.1 mV at the released 256x128 pairs of the grade
+(0.61% of the supply at worst on any rail). That is an estimate of our own;
+sign-off's drop on the workload is in the release record.

@@ -210,6 +210,14 @@ set lane_width [expr {($x1 - $x0 - $west_strip - $east_strip) / 3}]
 set channel [um 10]
 set lane_margin [um 4]
 
+# The derivative's two 256x256s of a lane face one channel, which takes the
+# 1,046 pins of both banks. At 22 um it keeps clk (x = 291.6 um) clear of
+# lane 1's line buffers.
+set line_channel $channel
+if {$grade eq "wide"} {
+    set line_channel [um 22]
+}
+
 set line_buffers {}
 set kernel_stores {}
 foreach inst [$block getInsts] {
@@ -218,6 +226,9 @@ foreach inst [$block getInsts] {
     if {$master eq "fakeram_256x128" &&
         [regexp {lanes\[(\d)\]\..*bank_memories\[(\d)\]\.half_memories\[(\d)\]} $name -> lane bank half]} {
         dict set line_buffers $lane [expr {2 * $bank + $half}] $inst
+    } elseif {$master eq "fakeram7_256x256" &&
+              [regexp {lanes\[(\d)\]\..*bank_memories\[(\d)\]\.u_sram} $name -> lane bank]} {
+        dict set line_buffers $lane $bank $inst
     } elseif {$master eq "fakeram_256x64" &&
               [regexp {lanes\[(\d)\]\..*quarter_memories\[(\d)\]} $name -> lane quarter]} {
         dict set kernel_stores $lane $quarter $inst
@@ -233,8 +244,8 @@ set m5_pitch [um 0.048]
 # SRAMs standing back to back keep the 72 nm that M4 asks of wide metal
 # between their M4 obstructions, which the next track alone (40 nm) misses.
 set wide_spacing [um 0.072]
-proc place_pairs {memories x_start y orient_pattern} {
-    global channel m5_pitch wide_spacing
+proc place_pairs {memories x_start y orient_pattern gap} {
+    global m5_pitch wide_spacing
     set x $x_start
     foreach {index inst} $memories {
         set master [$inst getMaster]
@@ -244,7 +255,7 @@ proc place_pairs {memories x_start y orient_pattern} {
             set x [snap_up [expr {$x + $wide_spacing}] $m5_pitch 8]
             place_macro -macro_name [$inst getName] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -orientation MY -exact
-            set x [expr {$x + $width + $channel}]
+            set x [expr {$x + $width + $gap}]
         } else {
             set x [snap_up $x $m5_pitch 0]
             place_macro -macro_name [$inst getName] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
@@ -266,7 +277,7 @@ foreach lane {0 1 2} {
     if {$north_y + $height != $y1} {
         puts "Warning: the line-buffer SRAMs of lane $lane sit [expr {$y1 - $north_y - $height}] dbu below the north edge"
     }
-    set end [place_pairs $memories [expr {$lane_x0 + $lane_margin}] $north_y {MY R0}]
+    set end [place_pairs $memories [expr {$lane_x0 + $lane_margin}] $north_y {MY R0} $line_channel]
 
     set memories [lsort -integer -stride 2 -index 0 [dict get $kernel_stores $lane]]
     set width [[[lindex $memories 1] getMaster] getWidth]
@@ -281,7 +292,7 @@ foreach lane {0 1 2} {
     if {$start < $end} {
         error "lane $lane: the kernel SRAMs overlap the line-buffer columns in x"
     }
-    place_pairs $memories $start $south_y {MY R0}
+    place_pairs $memories $start $south_y {MY R0} $channel
 }
 
 # Strip regions
@@ -321,6 +332,7 @@ foreach inst [$block getInsts] {
     set left [$box xMax]
     set right [expr {$left + $channel}]
     if {[$box yMax] == $y1 || [$box yMin] > $y0 + [um 20]} {
+        set right [expr {$left + $line_channel}]
         set low [expr {[$box yMin] - $mouth}]
         set high [$box yMin]
     } else {

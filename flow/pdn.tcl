@@ -24,8 +24,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
 # Their rails run east-west on M4, so M5 straps cross them and join the M6
-# straps of the core grid above.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -halo {0.5 0.5 0.5 0.5}
+# straps of the core grid above. The grid takes the masters of the views, the
+# derivative's 256x256 included.
+define_pdn_grid -name sram -macro -cells $sram_macros -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

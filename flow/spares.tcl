@@ -85,8 +85,9 @@ foreach inst [$block getInsts] {
         continue
     }
     switch [[$inst getMaster] getName] {
-        fakeram_256x128 { dict lappend line_buffers $lane $inst }
-        fakeram_256x64  { dict lappend kernel_stores $lane $inst }
+        fakeram_256x128  { dict lappend line_buffers $lane $inst }
+        fakeram7_256x256 { dict lappend line_buffers $lane $inst }
+        fakeram_256x64   { dict lappend kernel_stores $lane $inst }
     }
 }
 
@@ -111,8 +112,17 @@ foreach lane {0 1 2} {
         lappend sites lane${lane}kernel$index $x [expr {$kernel_y1 - [um 12]}] ""
         incr index
     }
-    lappend sites lane${lane}kernel2 [expr {($line_x1 + $lane_x1) / 2}] \
-        [expr {$kernel_y1 + round(0.7 * ($y1 - $kernel_y1))}] ""
+    set north_y [expr {$kernel_y1 + round(0.7 * ($y1 - $kernel_y1))}]
+    if {$grade eq "wide"} {
+        # The derivative's line buffers leave one channel, so the island of
+        # the second goes north of the kernel stores. One island there alone
+        # left cells in the corners by the line buffers and by the next lane
+        # more than 50 um away.
+        lappend sites lane${lane}kernel2 [expr {$line_x1 + ($lane_x1 - $line_x1) / 4}] $north_y ""
+        lappend sites lane${lane}kernel3 [expr {$line_x1 + 3 * ($lane_x1 - $line_x1) / 4}] $north_y ""
+    } else {
+        lappend sites lane${lane}kernel2 [expr {($line_x1 + $lane_x1) / 2}] $north_y ""
+    }
 }
 
 # Strips: one island level with the pixel port registers, one half way to

@@ -109,8 +109,14 @@ verdict overlap [expr {![llength $overlaps]}] "no two SRAMs overlap[expr {[lleng
 # Pin channels
 # Every SRAM with its pins east (MY) faces one with its pins west (R0) across
 # a channel of at least 8 um, and a blockage keeps cells out of its mouth.
+# The derivative's 256x256s share one channel a lane, of 20 um at least for
+# the pins of both banks and 24.9 um at most, which the lane's width leaves.
 set channel_faults {}
 set channels 0
+set channel_limits {}
+if {$grade eq "wide"} {
+    dict set channel_limits fakeram7_256x256 {20 24.9}
+}
 foreach inst $macros {
     if {[$inst getOrient] ne "MY"} {
         continue
@@ -130,8 +136,13 @@ foreach inst $macros {
         continue
     }
     set gap [expr {([[$partner getBBox] xMin] - [$box xMax]) / double($dbu)}]
-    if {$gap < 8 || $gap > 20} {
-        lappend channel_faults [format "%s: channel of %.2f um" [$inst getName] $gap]
+    set limits {8 20}
+    if {[dict exists $channel_limits [[$inst getMaster] getName]]} {
+        set limits [dict get $channel_limits [[$inst getMaster] getName]]
+    }
+    lassign $limits narrowest widest
+    if {$gap < $narrowest || $gap > $widest} {
+        lappend channel_faults [format "%s: channel of %.2f um (%g to %g)" [$inst getName] $gap $narrowest $widest]
         continue
     }
     set covered 0
@@ -150,6 +161,58 @@ foreach inst $macros {
 }
 verdict channels [expr {![llength $channel_faults] && $channels == [llength $macros] / 2}] \
     "$channels shared pin channels with a blocked mouth[expr {[llength $channel_faults] ? ": [join $channel_faults {; }]" : ""}]"
+
+# Line-buffer columns of the derivative
+# Bank 0 of each lane stands MY and bank 1 R0 against the north edge, facing
+# each other across the lane's channel. The column shares no x range with a
+# kernel SRAM, and no SRAM lies under the north pin of clk.
+if {$grade eq "wide"} {
+    set column_faults {}
+    set banks {}
+    foreach inst $macros {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] getName] eq "fakeram7_256x256" &&
+            [regexp {^lanes\[(\d)\]\..*bank_memories\[(\d)\]\.} $name -> lane bank]} {
+            dict set banks $lane $bank $inst
+        }
+    }
+    foreach lane {0 1 2} {
+        if {![dict exists $banks $lane 0] || ![dict exists $banks $lane 1]} {
+            lappend column_faults "lane $lane lacks a 256x256 bank"
+            continue
+        }
+        set west [dict get $banks $lane 0]
+        set east [dict get $banks $lane 1]
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+            lappend column_faults "lane $lane: banks [$west getOrient] and [$east getOrient], not MY and R0"
+        } elseif {[$west_box yMax] != $core_y1 || [$east_box yMax] != $core_y1} {
+            lappend column_faults "lane $lane: banks off the north edge"
+        } elseif {[$east_box xMin] <= [$west_box xMax]} {
+            lappend column_faults "lane $lane: bank 1 not east of bank 0"
+        }
+        foreach inst $macros {
+            set box [$inst getBBox]
+            if {[[$inst getMaster] getName] eq "fakeram_256x64" &&
+                [$box xMin] < [$east_box xMax] && [$box xMax] > [$west_box xMin]} {
+                lappend column_faults "lane $lane: [$inst getName] under the column"
+            }
+        }
+    }
+    foreach pin [[$block findBTerm clk] getBPins] {
+        foreach pin_box [$pin getBoxes] {
+            foreach inst $macros {
+                set box [$inst getBBox]
+                if {[$box xMin] < [$pin_box xMax] && [$box xMax] > [$pin_box xMin]} {
+                    lappend column_faults [format "%s under clk at x = %.3f um" [$inst getName] [expr {[$pin_box xMin] / double($dbu)}]]
+                }
+            }
+        }
+    }
+    verdict columns [expr {![llength $column_faults] && [dict size $banks] == 3}] \
+        "[dict size $banks] lanes of two 256x256s facing one channel, clear of the kernel SRAMs and clk[expr {[llength $column_faults] ? ": [join $column_faults {; }]" : ""}]"
+}
 
 # Pins
 # Each port on its edge and layer: M4 on the west and east edges, M5 on the

@@ -53,6 +53,10 @@ set contents {
 set island_count 24
 set reach_limit 60.0
 set port_limit 10.0
+# The derivative's islands were sited anew for a reach of 50 um.
+if {$grade eq "wide"} {
+    set reach_limit 50.0
+}
 
 # Taken spares of a metal revision: spare name to name in the layout
 set taken {}

@@ -40,7 +40,7 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
   $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
   $(foreach macro,$(SRAM_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
 
-.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest check-design-file-wide check-design-file-wide-selftest check-pins-wide \
+.PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest check-design-file-wide check-design-file-wide-selftest check-pins-wide check-floorplan-wide-selftest check-spares-wide-selftest \
 	measure-selftest
 .PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-release-def-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
@@ -363,6 +363,29 @@ SPARES_CASES = $(sort $(wildcard tests/cases/spares_*.tcl))
 # On the base's final layout
 check-spares-selftest:
 	@$(call spares_selftest,check-spares,$(CHECKS)/selftest/spares,$(BUILD)/final.odb,none,$(SPARES_CASES))
+
+# The derivative's floorplan and spare checks, each on a copy of its layout
+# with one planted fault (tests/cases/wide_floorplan_*.tcl on the placed
+# database, tests/cases/wide_spares_*.tcl on the final one)
+WIDE_FLOORPLAN_CASES = $(sort $(wildcard tests/cases/wide_floorplan_*.tcl))
+WIDE_SPARES_CASES = $(sort $(wildcard tests/cases/wide_spares_*.tcl))
+
+check-floorplan-wide-selftest:
+	@rm -rf $(CHECKS)/selftest/floorplan_wide && mkdir -p $(CHECKS)/selftest/floorplan_wide; \
+	status=0; folder=$(CHECKS)/selftest/floorplan_wide; \
+	for case in $(WIDE_FLOORPLAN_CASES); do \
+	    name=$$(basename $$case .tcl); item=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$item" ] || { echo "FAIL selftest check-floorplan-wide: $$case names no item"; status=1; continue; }; \
+	    CHECK_DATABASE=$(BUILD)/detail_place.odb CHECK_CASE=$$case CHECK_COPY=$$folder/$$name.odb \
+	      $(call run_layout,tests/plant_case.tcl,$$folder/$$name.plant.log); \
+	    CHECK_DB=$$folder/$$name.odb $(call run_layout,scripts/check_floorplan.tcl,$$folder/$$name.log); \
+	    result=$$?; grep -E '^(PASS|FAIL)' $$folder/$$name.log > $$folder/$$name.items; \
+	    sh tests/expect_failure.sh "check-floorplan-wide $$name" "$$item" $$result $$folder/$$name.items || status=1; \
+	    rm -f $$folder/$$name.odb; \
+	done; exit $$status
+
+check-spares-wide-selftest:
+	@$(call spares_selftest,check-spares-wide,$(CHECKS)/selftest/spares_wide,$(BUILD)/final.odb,none,$(WIDE_SPARES_CASES))
 
 # On the metal revision: the database cases of the base, and the report
 # cases (tests/cases/spares_metal_*.sed)
