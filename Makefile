@@ -427,11 +427,12 @@ check-spares-metal: $(METAL_BUILD)/final.odb scripts/check_spares.tcl
 
 # Continuous integration
 # Each step runs even after an earlier one failed, and the last line counts
-# them. After synthesis, revision B's layout and checks and the grade's run in
-# the background beside revision A's, each with its own log, and the pin
-# comparison waits for all. The grade takes its pins from revision B's final
-# layout, so it waits on a lock that revision B's layout holds, and builds
-# that layout itself if it gets there first. The routed netlists feed the
+# them. After synthesis, revision B's layout and checks, the grade's and the
+# derivative's run in the background beside revision A's, each with its own
+# log, and the pin comparison waits for all. The grade and the derivative take
+# their pins from revision B's final layout, so they wait on a lock that
+# revision B's layout holds, and build that layout themselves if they get
+# there first. The routed netlists feed the
 # scan and equivalence checks.
 CI_OUT ?= build/signoff
 CI_STEPS_A = \
@@ -468,7 +469,22 @@ CI_STEPS_FAST = \
 	"$(MAKE) --no-print-directory check-pins-fast" \
 	"$(MAKE) --no-print-directory REVISION=FAST check-design-file check-design-file-selftest check-pins-fast-selftest" \
 	"$(MAKE) --no-print-directory REVISION=FAST check-scan SCAN_NETLIST=build/xtc_revb_fast/final.v" \
-	"$(MAKE) --no-print-directory REVISION=FAST check-equivalence EQUIVALENCE_NETLIST=build/xtc_revb_fast/final.v"
+	"$(MAKE) --no-print-directory REVISION=FAST check-equivalence EQUIVALENCE_NETLIST=build/xtc_revb_fast/final.v" \
+	"$(MAKE) --no-print-directory REVISION=FAST base-check check-release-def-selftest"
+CI_STEPS_WIDE = \
+	"$(MAKE) --no-print-directory REVISION=WIDE synth" \
+	"signoff run signoff/xtc_revb_wide.toml --only design,bench --out $(CI_OUT)/ci_function_wide" \
+	"$(MAKE) --no-print-directory REVISION=WIDE check-wide-line-buffer check-wide-handover check-wide-latency check-wide-selftest" \
+	"flock build/revb.lock $(MAKE) --no-print-directory REVISION=B final" \
+	"$(MAKE) --no-print-directory REVISION=WIDE place gds" \
+	"$(MAKE) --no-print-directory REVISION=WIDE check check-floorplan-wide-selftest check-spares-wide-selftest" \
+	"python3 scripts/flow_gate.py build/xtc_revb_wide signoff/pending" \
+	"signoff run signoff/xtc_revb_wide.toml --only grid --out $(CI_OUT)/ci_grid_wide" \
+	"signoff run signoff/xtc_revb_wide.toml --early build/xtc_revb_wide/detail_place.def --out $(CI_OUT)/ci_early_wide" \
+	"$(MAKE) --no-print-directory check-pins-wide" \
+	"$(MAKE) --no-print-directory REVISION=WIDE check-design-file-wide check-design-file-wide-selftest" \
+	"$(MAKE) --no-print-directory REVISION=WIDE check-scan SCAN_NETLIST=build/xtc_revb_wide/final.v" \
+	"$(MAKE) --no-print-directory REVISION=WIDE check-equivalence EQUIVALENCE_NETLIST=build/xtc_revb_wide/final.v"
 CI_STEPS_AFTER = \
 	"$(MAKE) --no-print-directory check-pins" \
 	"$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def"
@@ -489,6 +505,8 @@ ci:
 	revision_b=$$!; \
 	{ $(call ci_steps,$(CI_STEPS_FAST),$(CI_OUT)/ci_fast.count); } > $(CI_OUT)/ci_fast.log 2>&1 & \
 	grade=$$!; \
+	{ $(call ci_steps,$(CI_STEPS_WIDE),$(CI_OUT)/ci_wide.count); } > $(CI_OUT)/ci_wide.log 2>&1 & \
+	derivative=$$!; \
 	$(call ci_steps,$(CI_STEPS_A),$(CI_OUT)/ci_reva.count); \
 	wait $$revision_b; \
 	echo "== revision B (log $(CI_OUT)/ci_revb.log)"; \
@@ -496,9 +514,12 @@ ci:
 	wait $$grade; \
 	echo "== grade xtc_revb_fast (log $(CI_OUT)/ci_fast.log)"; \
 	grep -E '^(== |step failed|PASS|FAIL|SIGNOFF)' $(CI_OUT)/ci_fast.log; \
+	wait $$derivative; \
+	echo "== derivative xtc_revb_wide (log $(CI_OUT)/ci_wide.log)"; \
+	grep -E '^(== |step failed|PASS|FAIL|SIGNOFF)' $(CI_OUT)/ci_wide.log; \
 	$(call ci_steps,$(CI_STEPS_AFTER),$(CI_OUT)/ci_after.count); \
 	passed=0; failed=0; \
-	for count in $(CI_OUT)/ci_reva.count $(CI_OUT)/ci_revb.count $(CI_OUT)/ci_fast.count $(CI_OUT)/ci_after.count; do \
+	for count in $(CI_OUT)/ci_reva.count $(CI_OUT)/ci_revb.count $(CI_OUT)/ci_fast.count $(CI_OUT)/ci_wide.count $(CI_OUT)/ci_after.count; do \
 	    if [ -f $$count ]; then read p f < $$count; else p=0; f=1; echo "no step count in $$count"; fi; \
 	    passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \
