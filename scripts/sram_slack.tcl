@@ -1,5 +1,7 @@
 # Worst write and read slack at every SRAM of the final layout, setup at SS
-# and hold at FF, on the parasitics extracted from the ECO's DEF
+# and hold at FF, on the parasitics extracted from the ECO's DEF, and the
+# read-to-write slack of an SRAM whose output returns into its own input (the
+# derivative's read-modify-write)
 
 source flow/settings.tcl
 
@@ -36,7 +38,9 @@ proc worst {kind corner args} {
     return [list [get_property $path slack] [get_full_name [get_property $path $far]]]
 }
 
-# Write side ends at the SRAMs' inputs, read side starts at their outputs
+# Write side runs from registers to the SRAMs' inputs, read side starts at
+# their outputs
+set registers [all_registers -clock_pins]
 set macros [get_cells -filter "ref_name =~ fakeram*" *]
 if {[llength $macros] == 0} {
     puts "FAIL sram slack: no SRAMs in $build/final.odb"
@@ -56,7 +60,7 @@ foreach macro $macros {
     set row [list $name]
     foreach {side kind corner} {write max SS write min FF read max SS read min FF} {
         if {$side eq "write"} {
-            set found [worst $kind $corner -to $inputs]
+            set found [worst $kind $corner -from $registers -to $inputs]
         } else {
             set found [worst $kind $corner -through $outputs]
         }
@@ -66,6 +70,16 @@ foreach macro $macros {
             dict set overall $key [list [lindex $found 0] $name [lindex $found 1]]
         }
     }
+    set own [find_timing_paths -path_delay max -scenes SS -through $outputs -to $inputs -group_path_count 1 -sort_by_slack]
+    if {[llength $own]} {
+        set slack [get_property [lindex $own 0] slack]
+        lappend row $slack
+        if {![dict exists $overall {own max}] || $slack < [lindex [dict get $overall {own max}] 0]} {
+            dict set overall {own max} [list $slack $name [get_full_name [get_property [lindex $own 0] endpoint]]]
+        }
+    } else {
+        lappend row -
+    }
     lappend rows $row
 }
 
@@ -74,13 +88,18 @@ puts $report "Worst SRAM slack (ps) of $build/final.odb with $build/eco.spef and
 puts $report "write: paths ending at SRAM inputs other than clk; read: paths through SRAM outputs"
 puts $report ""
 set width [tcl::mathfunc::max {*}[lmap row $rows {string length [lindex $row 0]}]]
-puts $report [format "%-*s %12s %12s %12s %12s" $width SRAM "write SS max" "write FF min" "read SS max" "read FF min"]
+puts $report [format "%-*s %12s %12s %12s %12s %12s" $width SRAM "write SS max" "write FF min" "read SS max" "read FF min" "own SS max"]
 foreach row [lsort -index 0 -dictionary $rows] {
-    puts $report [format "%-*s %12.1f %12.1f %12.1f %12.1f" $width {*}$row]
+    puts $report [format "%-*s %12.1f %12.1f %12.1f %12.1f %12s" $width {*}[lrange $row 0 4] \
+        [expr {[lindex $row 5] eq "-" ? "-" : [format %.1f [lindex $row 5]]}]]
 }
 puts $report ""
 foreach {key label} {{write max} {write setup at SS} {write min} {write hold at FF} {read max} {read setup at SS} {read min} {read hold at FF}} {
     lassign [dict get $overall $key] slack macro pin
     puts $report [format "%-18s %8.1f ps  %s (far end %s)" $label $slack $macro $pin]
+}
+if {[dict exists $overall {own max}]} {
+    lassign [dict get $overall {own max}] slack macro pin
+    puts $report [format "%-18s %8.1f ps  %s (far end %s)" "read-to-write, SS" $slack $macro $pin]
 }
 close $report
