@@ -178,6 +178,15 @@ $(PINS_TABLE): $(BUILD)/pins_revb.sum
 $(PINS_SOURCE):
 	env -u FLOW_GRADE -u FLOW_SDC -u PINS_TABLE -u SRAM_MACROS $(MAKE) --no-print-directory REVISION=B final
 endif
+# The derivative's frozen check reads revision B's layout without wires and
+# without its 256x128 SRAMs, whose views the derivative does not load.
+ifeq ($(FLOW_GRADE),wide)
+$(BUILD)/revb_outline.def: $(PINS_SOURCE:.odb=.def) scripts/outline_def.py
+	@mkdir -p $(@D)
+	python3 scripts/outline_def.py $< --drop fakeram_256x128 > $@.tmp && mv $@.tmp $@ || { rm -f $@.tmp; exit 1; }
+$(PINS_SOURCE:.odb=.def): $(PINS_SOURCE)
+gds: $(BUILD)/revb_outline.def
+endif
 $(eval $(call layout_stage,floorplan,$(NETLIST) $(PINS_TABLE) flow/neighbour_vote.tcl,UTILIZATION=$(UTILIZATION) CORE_OUTLINE=$(CORE_OUTLINE)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pin_access,$(BUILD)/pdn.odb))

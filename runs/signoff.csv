@@ -69,3 +69,17 @@ xtc_revb_metal,setup_slack_ns,0.004475
 xtc_revb_metal,synth_cells,86138
 xtc_revb_metal,timed_endpoints,93248
 xtc_revb_metal,wire_length_um,830530
+xtc_revb_wide,bench_pixels_per_cycle,1
+xtc_revb_wide,cell_area_um2,18534.4
+xtc_revb_wide,core_area_um2,61411
+xtc_revb_wide,die_area_um2,61411
+xtc_revb_wide,excepted_endpoints,344
+xtc_revb_wide,exceptions,10
+xtc_revb_wide,hold_slack_ns,0.005317
+xtc_revb_wide,max_delays_ns,0.6779
+xtc_revb_wide,period_ns,0.6779
+xtc_revb_wide,power_mw,205.458
+xtc_revb_wide,setup_slack_ns,0.013741
+xtc_revb_wide,synth_cells,93204
+xtc_revb_wide,timed_endpoints,96354
+xtc_revb_wide,wire_length_um,933659

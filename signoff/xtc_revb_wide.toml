@@ -68,9 +68,11 @@ reason = "the scan flops are swapped in and stitched by location in layout; the 
 # The derivative fills revision B's slot: the same ports, each edge's pins in
 # the same order, every pin shape in place and layer, and the same outline as
 # revision B's final layout, which make builds first. Nothing is excepted.
+# The start is that layout's DEF without wires and without its 256x128 SRAMs
+# (scripts/outline_def.py), whose views the derivative does not load.
 # scripts/compare_pins.py compares the pins of both as well.
 [frozen]
-start = "build/xtc_revb/final.def"
+start = "$build/revb_outline.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the wide derivative takes revision B's slot in the chip, so its pins and outline are revision B's"
 
