@@ -276,6 +276,32 @@ its hold repairs keep 2.5 ps beyond the 8 ps of uncertainty rather than
 insertion delay from release 1.5's Liberty views, and leave for the
 block's hold the margin that flat timing needs.
 
+Derivative xtc_revb_wide
+------------------------
+
+``xtc_revb_wide`` is a derivative for revision B's place in the chip built
+from one fakeram7_256x256 per line-buffer bank: 6 line-buffer SRAMs and the
+12 kernel-store 256x64s, 18 in all. Its function at every port and register
+is release 1.3's, and ``clk`` runs at the released 677.9 ps at SS with the
+released port budgets. Each output line leaves four cycles later than in
+the released design, counted from the line's last input pixel (the
+interface description, Pixel streams). Throughput and the latency from the
+first line-buffer read stand.
+
+Its outline, LEF origin and pins are revision B's in name, layer, shape,
+position and order, so revision B's pin table above holds for it too, and
+its sign-off compares ports, pins, pin order and outline with revision B's
+final layout. Its cells, clock tree and routing are its own, so its views
+must be taken together. ``make handoff-wide`` writes them into
+``build/xtc_revb_wide/handoff`` under the revisions' file names, from its
+own constraints (``constraints/xtc_revb_wide_func.sdc`` and
+``constraints/xtc_revb_wide_shift.sdc``). The minimum period of ``clk`` in
+its functional SS model is 664.2 ps. Its mean insertion delay of ``clk`` at
+the registers is about 283 ps at SS, and its hold repairs keep 2.5 ps beyond
+the 8 ps of uncertainty, as the grade's do. The static IR figures count
+10 mW for each 256x256 and 3 mW for each 256x64, 96 mW in all as for the
+revisions.
+
 What integration must honour
 ----------------------------
 

@@ -786,3 +786,27 @@ the SRAMs alone gives at most 2.5 mV on VDD and 2.8 mV on VSS at a 256x256's
 pins, against 2.5 and 3.1 mV at the released 256x128 pairs of the grade
 (0.61% of the supply at worst on any rail). That is an estimate of our own;
 sign-off's drop on the workload is in the release record.
+
+Flow. The derivative is laid out with the grade's methods at 677.9 ps,
+through the hooks of ``flow/wide/``, which source the grade's: synthesis to
+LVT and RVT, the 54 ps tree, SRAM clocks ahead of their writers, chains
+stitched again in clock order, hold cells with a 2.5 ps guard band, and
+leakage recovery to LVT where setup keeps 14.5 ps. Its constraints are the
+released ones at the released period, with the SRAM derate on its own
+masters. The gate before routing is read after the tree with propagated
+clocks, at -34 ps (5% of the period).
+
+* SRAM offset. The grade's derivation holds term by term: every input of
+  the 256x256 asks 50 ps of hold like the 256x128's, its writers are the
+  same SDFHx1 flip-flops, and uncertainty and guard band are the grade's,
+  so each SRAM is again clocked 75 ps ahead of its writers' mean at SS. A
+  256x256 has 161 writers within six logic levels (a kernel SRAM 78), and
+  the slowest write runs from the store path's bank register through the
+  address select. The write side's 20 ps setup reserve therefore bounds the
+  lead of some line-buffer SRAMs. The read-modify-write path from a macro's
+  output to its own input starts and ends on one clock pin, so the offset
+  does not change it.
+* Guard band. On the derivative's layout the flow's timer reads hold at
+  most 0.60 ps better than sign-off (on an SRAM address pin), and the ECO's
+  hold estimate equals the routed and extracted figure, so the derivative's
+  own correlation asks 0.6 ps. The grade's 2.5 ps covers it and is kept.

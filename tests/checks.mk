@@ -42,7 +42,7 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
 
 .PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest check-design-file-wide check-design-file-wide-selftest check-pins-wide check-floorplan-wide-selftest check-spares-wide-selftest \
 	measure-selftest
-.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-release-def-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
 # The derivative's latency check counts from the line buffer's fetch.
@@ -428,6 +428,7 @@ check-base-selftest:
 
 # The grade's whole-DEF checksum on a copy of its final DEF with one fill cell
 # flipped
+.PHONY: check-release-def-selftest
 check-release-def-selftest:
 	@rm -rf $(BASE_SELFTEST) && mkdir -p $(BASE_SELFTEST)
 	@sed -f tests/cases/base_layers_fill_flipped.sed $(BUILD)/final.def > $(BASE_SELFTEST)/final.def
