@@ -93,6 +93,11 @@ check-wide-selftest:
 	  $(call wide_reset_check,$(call wide_bad_files,$(WIDE_CHECKS)/selftest/reset_reads),$(WIDE_CHECKS)/selftest/reset_reads)) || status=1; \
 	$(call wide_selftest,check-wide-line-buffer,reset in cycle c.2 .*stored words wrong,tests/cases/wide_reset_clears_at_once.sed,rtl/wide/xtc_line_buffer.sv,$(WIDE_CHECKS)/selftest/reset_clears,\
 	  $(call wide_reset_check,$(call wide_bad_files,$(WIDE_CHECKS)/selftest/reset_clears),$(WIDE_CHECKS)/selftest/reset_clears)) || status=1; \
+	$(call wide_selftest,check-wide-line-buffer,stored words wrong,tests/cases/wide_store_path_stuck.sed,rtl/wide/xtc_line_buffer.sv,$(WIDE_CHECKS)/selftest/store_path_stuck,\
+	  $(call wide_widths_check,$(call wide_bad_files,$(WIDE_CHECKS)/selftest/store_path_stuck),$(WIDE_CHECKS)/selftest/store_path_stuck,13)) || status=1; \
+	if grep -q 'no_overflow' $(WIDE_CHECKS)/selftest/store_path_stuck/columns_13.log; then \
+	  echo "PASS selftest no_overflow: the line buffer's assertion fired on a store path that never empties"; \
+	else echo "FAIL selftest no_overflow: the assertion did not fire on a store path that never empties"; status=1; fi; \
 	$(call wide_selftest,check-wide-handover,edges after its last write. limit 2,tests/cases/wide_handover_released_delay.sed,rtl/wide/xtc_input.sv,$(WIDE_CHECKS)/selftest/handover,\
 	  $(call wide_handover_check,$(call wide_bad_files,$(WIDE_CHECKS)/selftest/handover),$(WIDE_CHECKS)/selftest/handover,$(WIDE_MACRO_MODELS),wide)) || status=1; \
 	$(call wide_selftest,check-wide-latency,latency 24 from the fetch. limit 23,tests/cases/latency_result_stages.patch,rtl/xtc.sv,$(WIDE_CHECKS)/selftest/latency,\
