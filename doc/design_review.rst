@@ -10,9 +10,11 @@ from the second. Row 18 was found while the specification was written. Rows
 19 to 24 were found by reading revision A's repository and results,
 rows 25 to 28 by the review of the revision B plan, rows 29 to 33 by
 reading release 1.0's hand-off views and run records, rows 34 to 38 by
-the review of the plan for spare cells and the metal-only change, and rows
+the review of the plan for spare cells and the metal-only change, rows
 39 to 43 by the review of the plan for the 1.55 GHz grade in revision B's
-outline.
+outline, rows 44 to 47 by the review of the grade's power and area
+recovery, and rows 48 to 52 by the review of the plan for the derivative
+with wide line-buffer SRAMs.
 
 The Status column says whether the covering test or run exists and passes at
 the commit that the README names. The bench runs are those of the sign-off
@@ -557,3 +559,66 @@ runs are recorded in runs/.
        SS lead against the plan's 0.57 to 0.63; no SRAM input has a hold
        buffer and the least write hold slack is 21.4 ps at FF
        (runs/2026-12-24-release-1.5.rst)
+
+   * - 48
+     - The last store meets the first fetch at the hand-over: at C = 13 the
+       last write of a read-modify-write falls at the end of t + 8, on the
+       bank's first fetch. The released comment's four cycles of margin are
+       two edges.
+     - high
+     - The derivative's input unit raises ``line_written`` four cycles
+       later, the line buffer keeps its no-collision assertion, and the
+       released comment now gives the traced two edges.
+     - ``make check-wide-handover`` (C = 13, derivative and released
+       design), the back-to-back and reset tests of ``make
+       check-wide-line-buffer``, and the assertion in every bench run.
+     - passes: two edges traced for the released design, four for the
+       derivative, 0 collisions; fails on the released hand-over delay
+       (runs/2026-12-24-release-1.6.rst)
+
+   * - 49
+     - The shared channel's width had no budget: one M5 track per pin needs
+       50.2 um where the lane leaves at most 24.9 um.
+     - high
+     - The plan derives 22.04 um from the free tracks of every escape layer
+       against the released channel's density (about 20 um), within the
+       22.5 um that keeps ``clk`` clear.
+     - Pin access on the first floorplan, global routing of the placed
+       layout with each channel's usage, and the floorplan check's channel
+       and column items.
+     - passes: every pin of the six 256x256s has an access point; 0
+       overflow, 26% to 52% of each channel's mouth tracks used
+       (runs/2026-12-24-release-1.6.rst)
+
+   * - 50
+     - The latency check counts a store's read as the line's first read, and
+       probes the 256x128 hierarchy.
+     - medium
+     - The derivative's latency check counts from the line buffer's fetch;
+       the released check stays.
+     - ``make check-wide-latency`` and its bad input (an extra result
+       stage).
+     - passes: 22, 27, 32 and 37 cycles at two to five iterations; fails at
+       24 against 23 on the bad input
+
+   * - 51
+     - Leaving the released files alone cannot be done, since the floorplan,
+       grid, spare islands, views, GDS merge, picture and checks find the
+       line buffers by the 256x128's name.
+     - medium
+     - Shared scripts take the derivative's switch, and the released
+       builds are proved unchanged by checksum.
+     - ``make base-check`` of both bases, both metal revisions and the
+       grade (release 1.5's whole final DEF) in CI.
+     - passes in the working checkout (runs/2026-12-24-release-1.6.rst);
+       CI on every commit
+
+   * - 52
+     - The plan's CI budget was relaxed to about 40 minutes where the
+       requirements aim at 30.
+     - low
+     - The derivative's flow runs in CI side by side with the revisions'
+       and the grade's.
+     - CI time in the release record.
+     - open until the CI run of the release commit (runs/2026-12-24-release-1.6.rst)
+

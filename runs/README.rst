@@ -538,3 +538,51 @@ file named in the last column.
      -
      -
      - 2026-12-24-release-1.5.rst
+   * - wide-1
+     - 2
+     - derivative, working checkout: route and ECO, whole sign-off with
+       --record; SIGNOFF FAIL on frozen alone (revision B's DEF named SRAM
+       views the derivative does not load), since mended
+     - +13.7 ps
+     - 0
+     - +5.3 ps (sign-off FF)
+     - 0
+     - 0
+     - 110,450 placed
+     - 18,534 (cells)
+     - 2026-12-24-release-1.6.rst
+   * - wide-2
+     - 2
+     - derivative, tree step's write bound without the SRAM's own paths;
+       stopped at the repair before the tree, the guess being wrong
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24-release-1.6.rst
+   * - release-1.6
+     - 2
+     - derivative, clean checkout of 0bd8665, SIGNOFF PASS (29) with
+       release bars, hand-off views read back
+     - +13.7 ps
+     - 0
+     - +5.3 ps (sign-off FF)
+     - 0
+     - 0
+     - 110,450 placed
+     - 18,534 (cells)
+     - 2026-12-24-release-1.6.rst
+   * - ci-release-1.6
+     - 2
+     - CI of the release commit, after the release run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24-release-1.6.rst
