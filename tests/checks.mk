@@ -1,7 +1,8 @@
 # Own checks of xtc beside the sign-off command, with results in $(BUILD)/checks
 
 CHECKS ?= $(BUILD)/checks
-CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
+# The derivative is checked against its own file list.
+CHECK_RTL ?= $(if $(filter wide,$(FLOW_GRADE)),$(WIDE_RTL),$(sort $(wildcard rtl/*.sv)))
 CELL_MODELS ?= $(PLATFORM)/verilog/stdcell
 MACRO_MODELS ?= $(foreach macro,$(SRAM_MACROS),sim/$(macro).v)
 
