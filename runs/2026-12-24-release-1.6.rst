@@ -72,7 +72,7 @@ SRAMs                                         6 + 12               12 + 12      
 pins, outline, die area, function             as revision B        -                     204 pins in place,
                                                                                          583.20 x 105.30 um,
                                                                                          61,411 um2, equal
-CI                                            about 30 min         25 to 26 min          see CI below
+CI                                            about 30 min         25 to 26 min          20 min (48 steps)
 ============================================  ===================  ====================  ======================
 
 The SRAM power is their Liberty power on the workload (73.9 mW) plus the
@@ -348,5 +348,16 @@ commit and runs ``make base-check`` on each.
 CI
 --
 
-CI of this commit runs on a clean clone with an empty HOME after the
-release run; its figures follow in the next commit.
+``.ci/run`` ran with an empty HOME on a clean clone of the release commit,
+8337689. It built both revisions, both metal revisions, the grade and the
+derivative side by side and ended in ``ci: 47 passed, 1 failed`` after
+18 min 2 s: the derivative's equivalence check took rtl/ as its default
+reference, whose 256x128 wrapper names a macro the derivative does not load,
+and its reference could not be built. The release run had passed that check
+because ``make signoff-wide`` names the file list. Commit 88aa974 makes the
+derivative's file list the default under ``REVISION=WIDE``, and CI on a
+clean clone of it ended in ``ci: 48 passed, 0 failed`` after 19 min 57 s,
+with at most 13.7 GB of memory in use on the machine and 15.4 GB in
+``build/`` at the end. Its derivative layout had the release run's final
+DEF checksum, and base-check passed for both bases, both metal revisions
+and the grade's whole final DEF.

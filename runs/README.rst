@@ -577,7 +577,9 @@ file named in the last column.
      - 2026-12-24-release-1.6.rst
    * - ci-release-1.6
      - 2
-     - CI of the release commit, after the release run
+     - CI of 8337689 on a clean clone: 47 passed, 1 failed (the derivative's
+       equivalence took rtl/ as reference), 18 min 2 s; CI of 88aa974 with
+       the mend: 48 passed, 19 min 57 s, 15.4 GB in build/
      -
      -
      -
