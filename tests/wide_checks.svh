@@ -322,6 +322,24 @@ task automatic send_pixels(int columns, bit sof, int line);
   pix_in_eol = 0;
 endtask
 
+// Lines sent back to back after both resets, so that one bank is stored
+// while the other is fetched, and the memories compared at the end
+task automatic run_lines(int columns, int lines);
+  reset_both();
+  repeat (20) clock_edge();
+  configure(columns, 1);
+  repeat (20) clock_edge();
+  fetch_columns = columns;
+  output_checking = 1;
+  for (int line = 0; line < lines; line++) begin
+    expect_line(columns, line == 0, line);
+    send_pixels(columns, line == 0, line);
+  end
+  wait_output(20 * 8 * columns + 2000);
+  repeat (50) clock_edge();
+  compare_contents("after the last line");
+endtask
+
 // Verdict lines of a run
 int failures = 0;
 

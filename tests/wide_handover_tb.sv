@@ -65,20 +65,7 @@ module wide_handover_tb;
   bit complete = 1;
 
   initial begin
-    reset_both();
-    repeat (20) clock_edge();
-    configure(COLUMNS, 1);
-    repeat (20) clock_edge();
-    fetch_columns = COLUMNS;
-    output_checking = 1;
-
-    for (int line = 0; line < LINES; line++) begin
-      expect_line(COLUMNS, line == 0, line);
-      send_pixels(COLUMNS, line == 0, line);
-    end
-    wait_output(20 * 8 * COLUMNS + 2000);
-    repeat (50) clock_edge();
-    compare_contents("after the last line");
+    run_lines(COLUMNS, LINES);
 
     for (int line = 0; line < LINES; line++) begin
       if (line >= lines_taken || lines_fetched[0] <= line || lines_fetched[1] <= line || lines_fetched[2] <= line) begin
