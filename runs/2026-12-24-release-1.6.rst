@@ -360,4 +360,6 @@ clean clone of it ended in ``ci: 48 passed, 0 failed`` after 19 min 57 s,
 with at most 13.7 GB of memory in use on the machine and 15.4 GB in
 ``build/`` at the end. Its derivative layout had the release run's final
 DEF checksum, and base-check passed for both bases, both metal revisions
-and the grade's whole final DEF.
+and the grade's whole final DEF. After ea463f0 merged a sequence that two
+of the derivative's benches repeated, CI on a clean clone of it passed 48 of
+48 again in 20 min 41 s, with the same derivative DEF checksum.

@@ -579,7 +579,8 @@ file named in the last column.
      - 2
      - CI of 8337689 on a clean clone: 47 passed, 1 failed (the derivative's
        equivalence took rtl/ as reference), 18 min 2 s; CI of 88aa974 with
-       the mend: 48 passed, 19 min 57 s, 15.4 GB in build/
+       the mend: 48 passed, 19 min 57 s, 15.4 GB in build/; CI of ea463f0:
+       48 passed, 20 min 41 s
      -
      -
      -
