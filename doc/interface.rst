@@ -61,20 +61,25 @@ Pixel streams
 Both streams use valid and ready. A pixel moves in every cycle in which both
 are high. Once ``pix_out_valid`` is high, the pixel and its markers stay until
 they are taken. ``pix_in_ready`` comes straight from a register.
-``pix_out_ready`` acts on the output register in the same cycle.
+``pix_out_ready`` acts on the output register in the same cycle. The source
+may drop ``pix_in_valid`` before its pixel is taken.
 
 ``pix_in_ready`` is low during a core reset, and
 while the next input line would need a bank whose words the read side has yet
 to fetch. With the output always ready and lines sent back to back, it stays
 high and the output delivers one pixel per cycle from its first pixel on.
+With the output FIFO empty and ``pix_out_ready`` high, a line's first output
+pixel is taken 21 + 5K ``clk`` edges after the edge that takes its last input
+pixel (25 + 5K in the derivative), for lines sent back to back too.
 
 ``pix_out_valid`` is low during a core reset. The output order is the input
 order. No pixel is lost or repeated whatever ``pix_out_ready`` does.
 
 In the derivative ``xtc_revb_wide`` (one 256x256 SRAM per line-buffer
 bank), the first output pixel of each line leaves four cycles later than in
-the released design, counted from the line's last input pixel, since the read
-side starts the line four cycles later. The delay is constant and does not add up
+the released design (25 + 5K edges after the edge that takes the line's last
+input pixel, against 21 + 5K), since the read side starts the line four
+cycles later. The delay is constant and does not add up
 over lines, so the rule for ``pix_in_ready``, one pixel per cycle and the
 latency from the first line-buffer read of a line to its first output pixel
 are those above. Every other port behaves as in the released design.
@@ -98,7 +103,9 @@ its full rate. A KERNEL_WRITE takes longer while it waits for its slot.
 - the address is not in the register map (a write is ignored, a read gives 0),
 - a write to COLUMNS is outside 12 to 480 (the register keeps its value),
 - the core is in reset, as the APB side sees it (nothing is written and a read
-  gives 0). This lasts up to 4 APB cycles beyond the end of ``rst_n``.
+  gives 0). This lasts up to 4 APB cycles beyond the end of ``rst_n`` with
+  ``clk`` at its full rate, and at any rate up to 4 APB cycles after the
+  sixth ``clk`` edge after ``rst_n`` rises.
 
 A master that keeps ``apb_psel`` and ``apb_penable`` high through an APB reset
 has its access carried out after the reset, so a write in progress at the
@@ -106,6 +113,8 @@ reset can take effect twice. Masters are expected to be reset with the
 slave.
 
 During an APB reset ``apb_pready`` is low, and the core ignores requests.
+``apb_clk`` may stop while no access is in progress and both reset pins are
+high.
 
 Registers
 ---------
@@ -163,7 +172,9 @@ end of the decode cycle. A read returns the flags as they stand during the
 decode cycle, which for INPUT_STALL covers every stall up to the cycle
 before. A stall in the decode cycle itself sets INPUT_STALL at the end of
 that cycle, after the read has taken its value, so only the next read
-returns it.
+returns it. A pixel accepted in cycle c sets FRAMING_ERROR at the end of
+cycle c + 2, so a read decoded in cycle c + 3 or later returns it, and a
+clear decoded in cycle c + 2 leaves it set.
 
 Per color
 ~~~~~~~~~
@@ -181,7 +192,9 @@ Offset                  Name           Type  Fields
 ======================  =============  ====  ==============================================
 
 The tables reset to the identity pair given in the specification. The staged
-kernel entry is not reset, and a core reset drops a staged or pending entry.
+kernel entry has no reset value. After a core reset it is undefined until
+KERNEL_TAPS and KERNEL_GAINS have both been written again. A KERNEL_WRITE
+leaves it as it is, and each staging write replaces only its own word.
 
 Kernel writes
 ~~~~~~~~~~~~~
@@ -231,12 +244,15 @@ table write against pixels in flight     each subpixel uses either the old or th
 APB access against a core reset          ends with PSLVERR = 1 once the APB side sees the core in
                                          reset; a write in progress when the core reset starts may or
                                          may not take effect, and the reset clears it anyway
-APB access against an APB reset          dropped; the core ignores requests during the reset and
-                                         neither replays nor invents an access afterwards
+APB access against an APB reset          the transfer is dropped, and a write in progress may or may
+                                         not take effect; the core ignores requests during the reset
+                                         and neither replays nor invents an access afterwards
 access in the first cycle after an       carried out normally
 APB reset
 access in the first cycle after a        ends with PSLVERR = 1 while the APB side still sees the core
-core reset                               in reset (up to 4 APB cycles after ``rst_n`` rises), then
+core reset                               in reset (up to 4 APB cycles beyond the end of ``rst_n`` with
+                                         ``clk`` at its full rate, and at any rate up to 4 APB cycles
+                                         after the sixth ``clk`` edge after ``rst_n`` rises), then
                                          carried out normally
 STATUS event against a clear of the      the bit stays set, for FRAMING_ERROR and INPUT_STALL alike
 same bit in one decode cycle

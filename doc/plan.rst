@@ -337,7 +337,8 @@ Clocks, resets and modes
 ==========  ===========  ======================================  ==============================
 Clock       Port         Period                                  Used by
 ==========  ===========  ======================================  ==============================
-core        ``clk``      0.6779 ns (1.475 GHz), 10 ns in shift   everything but the APB slave
+core        ``clk``      0.6779 ns (1.475 GHz) or slower in      everything but the APB slave
+                         func, 10 ns in shift
 APB         ``apb_clk``  10 ns, asynchronous to ``clk``          APB slave and its handshake
 ==========  ===========  ======================================  ==============================
 
@@ -358,11 +359,13 @@ Reset                   What it does                                          Wh
 ``rst_n`` alone         Clears every valid, the banks, the line and row       APB accesses end with PSLVERR = 1
                         counters, the credits, the FIFO and the output        from the APB cycle in which the
                         register, resets the configuration registers and      APB side sees the core in reset
-                        tables, drops staged and pending kernel writes,       until the core leaves it. None is
-                        and holds ``pix_in_ready`` and ``pix_out_valid``      lost or replayed.
-                        low. Kernel SRAM contents are kept.
+                        tables, leaves the staged kernel entry undefined      until the core leaves it. None is
+                        and drops a kernel commit still in progress, and      lost or replayed.
+                        holds ``pix_in_ready`` and ``pix_out_valid`` low.
+                        Kernel SRAM contents are kept.
 ``apb_rst_n`` alone     Resets the APB slave. ``apb_pready`` is low while     The core ignores requests; pixel
-                        it lasts, and an access in progress is dropped.       traffic and configuration go on.
+                        it lasts. An access in progress is dropped, and a     traffic and configuration go on.
+                        write in progress may or may not take effect.
 ======================  ====================================================  =================================
 
 A reset never clears a toggle against the other side. While either side is in
@@ -372,9 +375,10 @@ clears its own toggle only once the other side is known to follow it, which
 keeps four-state simulation free of X without a visible change. An access may
 start in the first APB cycle after either reset ends. After an APB reset it is
 carried out normally. After a core reset the APB side still sees the core in
-reset for up to 4 APB cycles (its synchronizer), and an access that starts in
-that time ends with PSLVERR like any other access that meets the core in
-reset.
+reset for up to 4 APB cycles beyond the end of ``rst_n`` with ``clk`` at its
+full rate, and at any rate up to 4 APB cycles after the sixth ``clk`` edge
+after ``rst_n`` rises (its synchronizer). An access that starts in that time
+ends with PSLVERR like any other access that meets the core in reset.
 
 Minimum reset length. ``rst_n`` must be low for at least 16 ``clk`` cycles and
 4 ``apb_clk`` cycles, which covers the synchronizer and tree (8 cycles), one
@@ -714,9 +718,10 @@ the fetch to the pins is the released one (22 cycles at two iterations).
 
 Timing of the store path. The read data returns into the write data of the
 same macro. At SS, 677.9 ps less 20 ps of uncertainty, 240 ps of clock to
-output (218 ps with a 10% derate) and 50 ps of setup leave about 368 ps for
-the select and the wire. At FF the path holds by about 218 ps against 58 ps,
-both ends on one clock pin.
+output (the view's 218 ps with the 10% late derate) and 50 ps of setup leave
+about 368 ps for the select and the wire. At FF the path holds by about
+196 ps (218 ps with the 10% early derate) against 58 ps, both ends on one
+clock pin.
 
 Floorplan
 ~~~~~~~~~
