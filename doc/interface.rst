@@ -200,10 +200,12 @@ Kernel writes
 ~~~~~~~~~~~~~
 
 KERNEL_TAPS and KERNEL_GAINS stage an entry in the lane of their color.
-KERNEL_WRITE commits it to the given index. Its APB transfer completes once
-the read side has given the commit its slot, which is at most 16 cycles after
-the commit reaches the read side plus the transport, so the next staging
-write cannot overtake it. The commit reaches the kernel SRAM of the index's
+KERNEL_WRITE commits it to the given index. The core answers it in the
+cycle in which the lane writes the entry into the kernel SRAM, five cycles
+after the read side has given the commit its slot, and the slot comes at most
+16 cycles after the commit reaches the read side. So a KERNEL_WRITE that ends
+without PSLVERR has its entry in the SRAM, which a core reset keeps, and the
+next staging write cannot overtake it. The commit reaches the kernel SRAM of the index's
 quarter in a pixel slot:
 
 - when the quarter is not the one of the line being read, or no line is being
@@ -242,8 +244,10 @@ table write against pixels in flight     each subpixel uses either the old or th
                                          one does; a write completed before a line's first output
                                          pixel starts applies to the whole line
 APB access against a core reset          ends with PSLVERR = 1 once the APB side sees the core in
-                                         reset; a write in progress when the core reset starts may or
-                                         may not take effect, and the reset clears it anyway
+                                         reset; a KERNEL_WRITE that ends without PSLVERR has its entry
+                                         in the kernel SRAM, and one that ends with it may or may not;
+                                         any other write in progress may or may not take effect, and
+                                         the reset clears its target anyway
 APB access against an APB reset          the transfer is dropped, and a write in progress may or may
                                          not take effect; the core ignores requests during the reset
                                          and neither replays nor invents an access afterwards

@@ -1,8 +1,10 @@
-// Input side of the pixel stream. Pixels are registered at the pins, pass a
-// two-entry skid buffer and become line-buffer write commands under a column
-// and view counter. A line takes the bank of its parity at its first pixel
-// and waits there while the read side still has words of that bank to fetch.
-// The first pixel also latches the line's settings and eye word.
+// Input side of the pixel stream. Pixels are counted by column and view as
+// they are accepted, registered at the pins with their place in the line,
+// and become line-buffer write commands in the next cycle. A line takes the
+// bank of its parity at its first pixel, and pix_in_ready stays low before
+// that pixel while the read side still has words of that bank to fetch, so
+// no pixel of a line is taken before its bank is free. The first pixel also
+// latches the line's settings and eye word.
 module xtc_input (
   input  logic             clk,
   input  logic             reset,
@@ -36,46 +38,43 @@ module xtc_input (
   output logic [1:0][19:0] line_step
 );
 
-  // Entry layout: eye word, sof, eol, data
-  localparam int ENTRY_WIDTH = 48;
-
-  logic                   accept;
-  logic                   pin_valid;
-  logic [31:0]            pin_entry;
-  logic                   pin_clk;
-  logic                   eye_clk;
-  logic [ENTRY_WIDTH-1:0] skid [2];
-  logic                   skid_write_pointer;
-  logic                   skid_read_pointer;
-  logic [1:0]             skid_count;
-  logic [1:0]             skid_count_next;
-  logic                   push;
-  logic                   pop;
-  logic                   head_valid;
-  logic [ENTRY_WIDTH-1:0] head;
-  logic [29:0]            head_data;
-  logic                   head_sof;
-  logic                   head_eol;
-  logic [15:0]            head_eye;
-  logic                   take;
-  logic                   first;
-  logic                   view_end;
-  logic                   line_end;
-  logic                   in_line;
-  logic                   line_bank;
-  logic [8:0]             column;
-  logic [2:0]             view;
-  logic [8:0]             last_column;
-  logic                   counter_clk;
-  logic [1:0]             bank_free;
-  logic                   command_clk;
-  logic                   line_clk;
-  logic [19:0]            row;
-  logic                   row_first;
-  logic [19:0]            base_partial;
-  logic                   base_pending;
-  logic                   base_bank;
-  logic [1:0]             line_done_delay;
+  logic        accept;
+  logic        pin_valid;
+  logic [31:0] pin_entry;
+  logic        pin_first;
+  logic        pin_view_end;
+  logic        pin_line_end;
+  logic        pin_bank;
+  logic [8:0]  pin_column;
+  logic [2:0]  pin_view;
+  logic        pin_clk;
+  logic        eye_clk;
+  logic [29:0] pin_data;
+  logic        pin_sof;
+  logic        pin_eol;
+  logic        take;
+  logic        first;
+  logic        view_end;
+  logic        line_end;
+  logic        in_line;
+  logic        line_bank;
+  logic [8:0]  column;
+  logic [2:0]  view;
+  logic [8:0]  last_column;
+  logic        counter_clk;
+  logic [1:0]  bank_free;
+  logic [1:0]  bank_free_idle;
+  logic [1:0]  bank_free_taken;
+  logic        ready_idle;
+  logic        ready_taken;
+  logic        command_clk;
+  logic        line_clk;
+  logic [19:0] row;
+  logic        row_first;
+  logic [19:0] base_partial;
+  logic        base_pending;
+  logic        base_bank;
+  logic [1:0]  line_done_delay;
 
   // Pin register
   assign accept = pix_in_valid && pix_in_ready;
@@ -97,7 +96,18 @@ module xtc_input (
 
   always_ff @(posedge pin_clk) begin
     pin_entry <= {pix_in_sof, pix_in_eol, pix_in_data};
+    pin_first <= first;
+    pin_view_end <= view_end;
+    pin_line_end <= line_end;
+    pin_bank <= line_bank;
+    pin_column <= column;
+    pin_view <= view;
   end
+
+  assign pin_sof = pin_entry[31];
+  assign pin_eol = pin_entry[30];
+  assign pin_data = pin_entry[29:0];
+  assign take = pin_valid;
 
   // Eye register
   xtc_clock_gate eye_gate (
@@ -115,64 +125,14 @@ module xtc_input (
     end
   end
 
-  // Skid buffer
-  // Each entry carries the eye register of the cycle its pixel spent in the
-  // pin register, which includes a word accepted together with the pixel.
-  // A later eye word must not reach a line whose first pixel waits here.
-  assign head_valid = skid_count != 2'd0 || pin_valid;
-  assign head = skid_count != 2'd0 ? skid[skid_read_pointer] : {eye_current, pin_entry};
-  assign head_eye = head[47:32];
-  assign head_sof = head[31];
-  assign head_eol = head[30];
-  assign head_data = head[29:0];
-
-  assign take = head_valid && (in_line || bank_free[line_bank]);
-  assign push = pin_valid && !(skid_count == 2'd0 && take);
-  assign pop = take && skid_count != 2'd0;
-  assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
-
-  for (genvar entry = 0; entry < 2; entry++) begin : skid_entries
-    logic                   entry_clk;
-    logic [ENTRY_WIDTH-1:0] stored;
-
-    xtc_clock_gate entry_gate (
-      .clk       (clk),
-      .enable    (push && skid_write_pointer == 1'(entry)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= {eye_current, pin_entry};
-    end
-
-    assign skid[entry] = stored;
-  end
-
-  // Ready counts the pixel that may still land in the pin register, so the
-  // pin's valid reaches this flop through two gates.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer <= 1'b0;
-      skid_count <= 2'd0;
-      pix_in_ready <= 1'b0;
-    end else begin
-      skid_write_pointer <= skid_write_pointer ^ push;
-      skid_read_pointer <= skid_read_pointer ^ pop;
-      skid_count <= skid_count_next;
-      pix_in_ready <= skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !accept);
-    end
-  end
-
-  // Column and view counters
+  // Column and view counters, advanced by every accepted pixel
   assign first = !in_line;
   assign view_end = in_line && column == last_column;
   assign line_end = view_end && view == 3'd7;
 
   xtc_clock_gate counter_gate (
     .clk       (clk),
-    .enable    (take || reset),
+    .enable    (accept || reset),
     .scan_en   (scan_en),
     .gated_clk (counter_clk)
   );
@@ -196,17 +156,30 @@ module xtc_input (
   end
 
   // Bank control
+  // Ready is worked out for both outcomes of this cycle's handshake and
+  // selected by accept, so that pix_in_valid reaches its flop through one mux.
+  always_comb begin
+    bank_free_idle = bank_free;
+    bank_free_taken = bank_free;
+    if (first) begin
+      bank_free_taken[line_bank] = 1'b0;
+    end
+    if (bank_release) begin
+      bank_free_idle[release_bank] = 1'b1;
+      bank_free_taken[release_bank] = 1'b1;
+    end
+  end
+
+  assign ready_idle = in_line || bank_free_idle[line_bank];
+  assign ready_taken = !line_end || bank_free_taken[!line_bank];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_free <= 2'b11;
+      pix_in_ready <= 1'b0;
     end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (bank_release && release_bank == 1'(bank)) begin
-          bank_free[bank] <= 1'b1;
-        end else if (take && first && line_bank == 1'(bank)) begin
-          bank_free[bank] <= 1'b0;
-        end
-      end
+      bank_free <= accept ? bank_free_taken : bank_free_idle;
+      pix_in_ready <= accept ? ready_taken : ready_idle;
     end
   end
 
@@ -217,7 +190,7 @@ module xtc_input (
       framing_error <= 1'b0;
     end else begin
       write_valid <= take;
-      framing_error <= take && ((head_sof && !first) || head_eol != line_end);
+      framing_error <= take && ((pin_sof && !pin_first) || pin_eol != pin_line_end);
     end
   end
 
@@ -229,11 +202,11 @@ module xtc_input (
   );
 
   always_ff @(posedge command_clk) begin
-    write_bank <= line_bank;
-    write_view <= view;
-    write_column <= column;
-    write_view_end <= view_end;
-    write_code <= head_data;
+    write_bank <= pin_bank;
+    write_view <= pin_view;
+    write_column <= pin_column;
+    write_view_end <= pin_view_end;
+    write_code <= pin_data;
   end
 
   // Line done, delayed so that a bank's first fetch reaches its memory two
@@ -244,7 +217,7 @@ module xtc_input (
       line_done_delay <= '0;
       line_written <= 1'b0;
     end else begin
-      line_done_delay <= {line_done_delay[0], take && line_end};
+      line_done_delay <= {line_done_delay[0], take && pin_line_end};
       line_written <= line_done_delay[1];
     end
   end
@@ -252,7 +225,7 @@ module xtc_input (
   // Row term and phase base
   xtc_clock_gate line_gate (
     .clk       (clk),
-    .enable    ((take && first) || reset),
+    .enable    ((take && pin_first) || reset),
     .scan_en   (scan_en),
     .gated_clk (line_clk)
   );
@@ -262,18 +235,18 @@ module xtc_input (
       row <= '0;
       row_first <= 1'b1;
     end else begin
-      row <= head_sof || row_first ? 20'd0 : row + row_step;
+      row <= pin_sof || row_first ? 20'd0 : row + row_step;
       row_first <= 1'b0;
     end
-    base_partial <= phase_origin + {head_eye[9:0], 10'd0};
-    base_bank <= line_bank;
+    base_partial <= phase_origin + {eye_current[9:0], 10'd0};
+    base_bank <= pin_bank;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       base_pending <= 1'b0;
     end else begin
-      base_pending <= take && first;
+      base_pending <= take && pin_first;
     end
   end
 
@@ -288,7 +261,7 @@ module xtc_input (
     logic [19:0] stored_step;
     logic [19:0] stored_base;
 
-    assign latch = take && first && line_bank == 1'(bank);
+    assign latch = take && pin_first && pin_bank == 1'(bank);
     assign base_write = base_pending && base_bank == 1'(bank);
 
     xtc_clock_gate descriptor_gate (
@@ -300,9 +273,9 @@ module xtc_input (
 
     always_ff @(posedge descriptor_clk) begin
       if (latch) begin
-        stored_last_column <= columns - 9'd1;
-        stored_sof <= head_sof;
-        stored_eye_bin <= head_eye[15:10];
+        stored_last_column <= last_column;
+        stored_sof <= pin_sof;
+        stored_eye_bin <= eye_current[15:10];
         stored_step <= phase_step;
       end
       if (base_write) begin

@@ -2,7 +2,7 @@
 // the APB domain is taken once the toggle is seen, its address and data are
 // captured, and the access is decoded in the following cycle. Table and
 // kernel staging writes go out on the register write bus, and a KERNEL_WRITE
-// is answered only after the view mapper has given the commit its slot.
+// is answered only in the cycle in which its lane writes the kernel SRAM.
 module xtc_registers (
   input  logic        clk,
   input  logic        reset,
@@ -71,6 +71,7 @@ module xtc_registers (
   logic        error;
   logic [31:0] read_value;
   logic        start_commit;
+  logic [3:0]  commit_travel;
   logic        answer;
   logic        send_answer;
   logic        answer_clk;
@@ -104,7 +105,8 @@ module xtc_registers (
   end
 
   // Request
-  assign accept = !reset && !apb_reset_seen && !decoding && !commit_request && request_seen != request_reference;
+  assign accept = !reset && !apb_reset_seen && !decoding && !commit_request && commit_travel == 4'd0 &&
+                  request_seen != request_reference;
 
   // While either side is in reset, a request is followed instead of served.
   always_ff @(posedge clk) begin
@@ -312,6 +314,19 @@ module xtc_registers (
   assign commit_color = held_color;
   assign commit_index = held_data[9:0];
 
+  // A commit takes four edges from its slot to the lane's SRAM write (west
+  // commit stage, two lane transport stages, lane commit register). We follow
+  // it here, cleared by the core reset at the same edges as those stages,
+  // because the kernel SRAM keeps its contents over a core reset: an answer
+  // sent before the write could report an entry that the reset then drops.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_travel <= 4'd0;
+    end else begin
+      commit_travel <= {commit_travel[2:0], commit_request && commit_accept};
+    end
+  end
+
   // Answer
   // An access that has seen the APB side in reset is never answered, because
   // an acknowledge after that reset would end the next access instead.
@@ -323,7 +338,7 @@ module xtc_registers (
     end
   end
 
-  assign answer = (decoding && !start_commit) || (commit_request && commit_accept);
+  assign answer = (decoding && !start_commit) || commit_travel[3];
   assign send_answer = answer && !reset && !dropped && !apb_reset_seen;
 
   always_ff @(posedge clk) begin
@@ -344,7 +359,7 @@ module xtc_registers (
   );
 
   always_ff @(posedge answer_clk) begin
-    if (commit_request) begin
+    if (commit_travel[3]) begin
       acknowledge_error <= 1'b0;
       acknowledge_data <= 32'd0;
     end else begin
