@@ -197,7 +197,7 @@ Units
 =========================  =========  ==================================================
 Unit                       Instances  Contents
 =========================  =========  ==================================================
-``xtc_input``              1          input skid buffer, column and line counters, bank
+``xtc_input``              1          input pin register, column and line counters, bank
                                       control, line metadata, eye register,
                                       ``pix_in_ready``
 ``xtc_view_mapper``        1          read-side start logic, credits, phase
@@ -270,7 +270,12 @@ A bank is handed to the next input line as soon as the window has fetched the
 last word of its line, which at C = 480 is about 190 cycles before that line's
 last output pixel. ``pix_in_ready`` is low only while the next input line
 would need a bank whose words are still to be fetched, so lines sent back to
-back never wait. Every cycle in which the source is held back anyway
+back never wait. The input unit counts columns and views as pixels are
+accepted, so at a line's last pixel it already knows whether the next line's
+bank is free, and ``pix_in_ready`` is low before that line's first pixel is
+offered. A waiting line therefore has none of its pixels taken, and the
+settings, eye word and framing check of its first pixel belong to the cycle
+in which that pixel is accepted and the one after it. Every cycle in which the source is held back anyway
 (``pix_in_valid`` high and ``pix_in_ready`` low) sets STATUS.INPUT_STALL,
 except during a core reset and in the first cycle after it.
 
@@ -293,6 +298,16 @@ and when none comes within 16 cycles the start logic withholds one pixel from
 all three lanes and uses that slot. The output then loses one cycle. Pixels
 started before the commit's slot use the old entry, and every later one the
 new entry.
+
+The register unit answers a commit only in the cycle in which the lane
+writes it into the SRAM, four edges after the slot: the west commit stage,
+the lane's two transport stages and the lane's commit register. It follows
+the commit through four registers of its own, which the core reset clears at
+the same edges as those stages, since both reset leaves hang at the same
+depth of the reset tree. A reset that drops the commit on its way therefore
+drops the answer as well, and the access ends with PSLVERR. Because the
+kernel SRAMs keep their contents over a core reset, an answer sent any
+earlier could report an entry that was never written.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -476,14 +491,13 @@ chains by location. The 96 spare flip-flops make the 15 core chains 1,479 or
 
 Metal revisions. A metal revision is a gate-level patch on the base's final
 layout. Each gate of the patch takes the nearest free spare cell of its kind
-to the logic that it joins, within 60 um, the cell leaves its tie net, and a
-spare flip-flop that the patch takes is renamed to the register that
-synthesis of the new RTL gives, so that equivalence pairs it. Only the nets
-whose pins change are routed again, on M2 to M5, and every other net is held,
-so the changed masks are M1 to M5 and V1 to V4 at most. No cell is added,
-moved, resized or removed, fill included, and a checksum of the placed cells
-proves it against the base. Metal revision 1 (release 1.3) is the ID
-0x58544302 and STATUS.INPUT_STALL, in 9 gates and 2 flip-flops.
+to the logic that it joins, within 60 um, and only the nets whose pins change
+are routed again, on M2 to M5, so the changed masks are M1 to M5 and V1 to
+V4 at most. Metal revision 1 (release 1.3) carried the ID 0x58544302 and
+STATUS.INPUT_STALL in 9 gates and 2 flip-flops on release 1.2's base layers.
+From release 1.7 both revisions are laid out anew from ``rtl/``, which holds
+that function, so the metal stage, its patch and the base-layer checksums are
+no longer part of the build. They run at commit 39174d7.
 
 Closure. Every routed stage is timed on an extraction of its DEF that equals
 sign-off's, with each gate input timed alone as sign-off times it. After
