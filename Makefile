@@ -99,8 +99,6 @@ else
 $(error REVISION is A, B, FAST or WIDE, not $(REVISION))
 endif
 NETLIST := $(SYNTH_BUILD)/synth/xtc.v
-# A metal revision is built beside its base.
-METAL_BUILD := $(BUILD)_metal
 export ITERATIONS UTILIZATION CORE_OUTLINE BUILD PLATFORM NETLIST
 export FLOW_GRADE FLOW_SDC PINS_TABLE SRAM_MACROS
 
@@ -111,9 +109,6 @@ include tests/wide.mk
 include tests/correlation.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
-# Release 1.2's function, which the base layers carry: rtl/ with the files
-# that metal revision 1 changed taken from eco/base
-BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(file)))
 # The released constraints; a grade adds its own and its hook scripts.
 CONSTRAINTS := constraints/xtc_common.sdc constraints/xtc_flow.sdc constraints/xtc_func.sdc constraints/xtc_shift.sdc \
   $(GRADE_CONSTRAINTS)
@@ -123,11 +118,11 @@ SETTINGS := flow/settings.tcl flow/views.tcl tools/layout.tcl $(CONSTRAINTS) $(G
 # 256x128 wrapper. The three are named, so that a missing one stops the build.
 WIDE_RTL := $(sort $(filter-out rtl/xtc_line_buffer.sv rtl/xtc_input.sv rtl/xtc_sram_256x128.sv,$(RTL)) \
   rtl/wide/xtc_line_buffer.sv rtl/wide/xtc_input.sv rtl/wide/xtc_sram_256x256.sv)
-# Synthesis takes the base's function for the revisions, rtl/ for the grade
-# and its own file list for the derivative.
-SYNTH_RTL := $(if $(filter wide,$(FLOW_GRADE)),$(WIDE_RTL),$(if $(FLOW_GRADE),$(RTL),$(BASE_RTL)))
+# Synthesis takes rtl/ for the revisions and the grade, and its own file list
+# for the derivative.
+SYNTH_RTL := $(if $(filter wide,$(FLOW_GRADE)),$(WIDE_RTL),$(RTL))
 
-.PHONY: ci signoff-fast signoff-wide check-spares-metal check-masks handoff-metal signoff-revision signoff-metal signoff-metal-revision handoff pin-tables all synth synth-function metal base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
+.PHONY: ci signoff-fast signoff-wide signoff-revision handoff pin-tables all synth base-check floorplan pdn pin_access scan_swap spares global_place scan_stitch detail_place report place \
 	repair cts global_route detail_route eco final route gds signoff picture check report-cells measure clean FORCE
 all: gds
 
@@ -143,21 +138,12 @@ $(or $(4),$(BUILD))/$(1).sum: $(2) FORCE
 	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-# Synthesis, in revision A's build folder for both revisions: the base's
-# function for the layout, and the function of rtl/ for the metal revision's
-# equivalence
+# Synthesis, in revision A's build folder for both revisions
 $(eval $(call stamp,synth,$(SYNTH_RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS)$(if $(SYNTH_EFFORT), SYNTH_EFFORT=$(SYNTH_EFFORT))$(if $(SYNTH_FLAVOURS), SYNTH_FLAVOURS=$(SYNTH_FLAVOURS)),$(SYNTH_BUILD)))
 $(NETLIST): $(SYNTH_BUILD)/synth.sum
 	@mkdir -p $(@D)
 	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth,$(SYNTH_RTL),$(FLOW_SDC))
 synth: $(NETLIST)
-
-FUNCTION_NETLIST := $(SYNTH_BUILD)/synth_function/xtc.v
-$(eval $(call stamp,synth_function,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),ITERATIONS=$(ITERATIONS),$(SYNTH_BUILD)))
-$(FUNCTION_NETLIST): $(SYNTH_BUILD)/synth_function.sum
-	@mkdir -p $(@D)
-	$(call run_synthesis,$@,$(ITERATIONS),$(SYNTH_BUILD)/synth_function,$(RTL),$(FLOW_SDC))
-synth-function: $(FUNCTION_NETLIST)
 
 # Layout stages, each from the database before it
 # $(1) stage, $(2) database or netlist it starts from, $(3) make variables
@@ -302,48 +288,11 @@ $(BUILD)/xtc.gds: $(BUILD)/final.odb scripts/gds.py
 	$(call run_klayout,scripts/gds.py,platform=$(PLATFORM) def=$(BUILD)/final.def gds=$@,$(BUILD)/gds.log)
 gds: $(BUILD)/xtc.gds route
 
-# Metal revision
-# The patch is laid on the spare cells of the final layout, in a build
-# folder of its own whose views carry the names of the base's.
-METAL_PATCH ?= eco/input_stall.txt
-METAL_SIGNOFF_CONFIG := $(patsubst %.toml,%_metal.toml,$(SIGNOFF_CONFIG))
-$(eval $(call stamp,metal_eco,$(BUILD)/final.odb $(BUILD)/eco.spef $(METAL_PATCH) flow/metal_eco.tcl flow/port_paths.tcl tools/net_layers.tcl $(SETTINGS),,$(METAL_BUILD)))
-$(METAL_BUILD)/final.odb: $(METAL_BUILD)/metal_eco.sum
-	BUILD=$(METAL_BUILD) BASE_BUILD=$(BUILD) ECO_PATCH=$(METAL_PATCH) $(call run_layout,flow/metal_eco.tcl,$(METAL_BUILD)/metal_eco.log) || \
-	    { grep -E '^FAIL' $(METAL_BUILD)/metal_eco.log || tail -5 $(METAL_BUILD)/metal_eco.log; rm -f $@; exit 1; }
-$(METAL_BUILD)/eco.spef: $(METAL_BUILD)/final.odb scripts/extract_spef.tcl flow/views.tcl
-	EXTRACT_DEF=$(METAL_BUILD)/final.def EXTRACT_SPEF=$@ $(call run_extraction,scripts/extract_spef.tcl,$(METAL_BUILD)/extract_final.log)
-$(METAL_BUILD)/reports/final.txt: $(METAL_BUILD)/eco.spef flow/metal_report.tcl flow/port_paths.tcl
-	BUILD=$(METAL_BUILD) $(call run_layout,flow/metal_report.tcl,$(METAL_BUILD)/metal_report.log)
-$(METAL_BUILD)/xtc.gds: $(METAL_BUILD)/final.odb scripts/gds.py
-	$(call run_klayout,scripts/gds.py,platform=$(PLATFORM) def=$(METAL_BUILD)/final.def gds=$@,$(METAL_BUILD)/gds.log)
-metal: $(METAL_BUILD)/xtc.gds $(METAL_BUILD)/reports/final.txt
-
-# Base layers against the checksum that release 1.2 recorded, for the base
-# and for its metal revision, and the grade's whole final DEF against release
-# 1.5's
-BASE_LAYERS_RECORD ?= eco/base_layers.txt
+# The whole final DEF against the checksum that the level's last release
+# recorded
 RELEASE_DEF_RECORD ?= eco/release_defs.txt
-ifeq ($(FLOW_GRADE),fast)
 base-check:
 	@python3 scripts/base_layers.py check-file $(BUILD)/final.def $(RELEASE_DEF_RECORD) $(notdir $(BUILD))
-else
-base-check:
-	@status=0; \
-	for def in $(BUILD)/final.def $(METAL_BUILD)/final.def; do \
-	    [ -f $$def ] || { echo "FAIL base-layers: no $$def"; status=1; continue; }; \
-	    python3 scripts/base_layers.py check $$def $(BASE_LAYERS_RECORD) $(notdir $(BUILD)) || status=1; \
-	done; exit $$status
-endif
-
-# Nets and masks that the metal revision changed against its base: every
-# changed net must be one that the metal stage touched, and every changed
-# layer one of METAL_MASKS
-METAL_MASKS ?= M1,V1,M2,V2,M3,V3,M4,V4,M5
-check-masks: $(METAL_BUILD)/final.odb
-	@python3 scripts/changed_masks.py $(BUILD)/final.def $(METAL_BUILD)/final.def \
-	  --touched $(METAL_BUILD)/reports/metal_eco.txt --masks $(METAL_MASKS) > $(METAL_BUILD)/reports/changed_masks.txt; \
-	  status=$$?; grep -E '^(nets|masks|PASS|FAIL)' $(METAL_BUILD)/reports/changed_masks.txt; exit $$status
 
 # Sign-off of the final layout, one whole run at a time
 # make signoff builds and signs off both revisions one after the other, with
@@ -356,27 +305,6 @@ signoff-revision: gds
 	status=$$?; \
 	$(MAKE) --no-print-directory check checks CHECK_RTL='$(SYNTH_RTL)' SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v || status=1; \
 	python3 scripts/flow_gate.py $(BUILD) signoff/pending || status=1; \
-	exit $$status
-
-# Sign-off of metal revision 1 of both revisions, with the base-layer
-# checksums, the own checks on its netlist and the pin comparison
-signoff-metal-revision: metal $(FUNCTION_NETLIST)
-	signoff run $(METAL_SIGNOFF_CONFIG) -D build=$(BUILD) -D metal=$(METAL_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out build/signoff/$(notdir $(METAL_BUILD)); \
-	status=$$?; \
-	$(MAKE) --no-print-directory base-check || status=1; \
-	$(MAKE) --no-print-directory check-spares-metal check-masks || status=1; \
-	$(MAKE) --no-print-directory checks CHECKS=$(METAL_BUILD)/checks SCAN_NETLIST=$(METAL_BUILD)/final.v \
-	    EQUIVALENCE_NETLIST=$(METAL_BUILD)/final.v EQUIVALENCE_HINTS=$(SYNTH_BUILD)/synth_function/stages || status=1; \
-	python3 scripts/flow_gate.py $(METAL_BUILD) signoff/pending || status=1; \
-	exit $$status
-
-signoff-metal:
-	@status=0; \
-	$(MAKE) --no-print-directory REVISION=A signoff-metal-revision || status=1; \
-	$(MAKE) --no-print-directory REVISION=B signoff-metal-revision || status=1; \
-	$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def || status=1; \
-	echo "make signoff-metal: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 # Sign-off of the grade, after revision B's layout that gives its pins
@@ -425,15 +353,6 @@ check: $(BUILD)/detail_place.odb $(BUILD)/$(SCAN_STAGE).odb $(BUILD)/final.odb s
 	grep -E '^(PASS|FAIL)' $(BUILD)/check_spares.log || { tail -5 $(BUILD)/check_spares.log; status=1; }; \
 	exit $$status
 
-# Spare-cell check on the metal revision, with the spares that its patch
-# took as the metal stage reports them
-check-spares-metal: $(METAL_BUILD)/final.odb scripts/check_spares.tcl
-	@CHECK_DB=$(METAL_BUILD)/final.odb CHECK_TAKEN=$(METAL_BUILD)/reports/metal_eco.txt \
-	  $(call run_layout,scripts/check_spares.tcl,$(METAL_BUILD)/check_spares.log); \
-	  status=$$?; \
-	  grep -E '^(PASS|FAIL)' $(METAL_BUILD)/check_spares.log || { tail -5 $(METAL_BUILD)/check_spares.log; status=1; }; \
-	  exit $$status
-
 # Continuous integration
 # Each step runs even after an earlier one failed, and the last line counts
 # them. After synthesis, revision B's layout and checks, the grade's and the
@@ -453,20 +372,15 @@ CI_STEPS_A = \
 	"signoff run signoff/xtc.toml --early build/xtc/detail_place.def --out $(CI_OUT)/ci_early" \
 	"$(MAKE) --no-print-directory check-four-state check-latency" \
 	"$(MAKE) --no-print-directory REVISION=A check-scan SCAN_NETLIST=build/xtc/final.v" \
-	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECK_RTL='$(BASE_RTL)' EQUIVALENCE_NETLIST=build/xtc/final.v" \
-	"$(MAKE) --no-print-directory REVISION=A metal synth-function" \
-	"$(MAKE) --no-print-directory REVISION=A base-check check-spares-metal check-masks" \
-	"$(MAKE) --no-print-directory REVISION=A check-scan CHECKS=build/xtc_metal/checks SCAN_NETLIST=build/xtc_metal/final.v" \
-	"$(MAKE) --no-print-directory REVISION=A check-equivalence CHECKS=build/xtc_metal/checks EQUIVALENCE_NETLIST=build/xtc_metal/final.v EQUIVALENCE_HINTS=build/xtc/synth_function/stages" \
-	"$(MAKE) --no-print-directory REVISION=A check-spares-selftest check-spares-metal-selftest check-base-selftest check-metal-selftest check-masks-selftest"
+	"$(MAKE) --no-print-directory REVISION=A check-equivalence EQUIVALENCE_NETLIST=build/xtc/final.v" \
+	"$(MAKE) --no-print-directory REVISION=A base-check check-spares-selftest check-release-def-selftest"
 CI_STEPS_B = \
 	"flock build/revb.lock $(MAKE) --no-print-directory REVISION=B gds" \
 	"$(MAKE) --no-print-directory REVISION=B check" \
 	"python3 scripts/flow_gate.py build/xtc_revb signoff/pending" \
 	"signoff run signoff/xtc_revb.toml --only grid --out $(CI_OUT)/ci_grid_revb" \
 	"signoff run signoff/xtc_revb.toml --early build/xtc_revb/detail_place.def --out $(CI_OUT)/ci_early_revb" \
-	"$(MAKE) --no-print-directory REVISION=B metal" \
-	"$(MAKE) --no-print-directory REVISION=B base-check check-spares-metal check-masks"
+	"$(MAKE) --no-print-directory REVISION=B base-check"
 CI_STEPS_FAST = \
 	"$(MAKE) --no-print-directory REVISION=FAST synth" \
 	"flock build/revb.lock $(MAKE) --no-print-directory REVISION=B final" \
@@ -493,10 +407,10 @@ CI_STEPS_WIDE = \
 	"$(MAKE) --no-print-directory check-pins-wide" \
 	"$(MAKE) --no-print-directory REVISION=WIDE check-design-file-wide check-design-file-wide-selftest" \
 	"$(MAKE) --no-print-directory REVISION=WIDE check-scan SCAN_NETLIST=build/xtc_revb_wide/final.v" \
-	"$(MAKE) --no-print-directory REVISION=WIDE check-equivalence EQUIVALENCE_NETLIST=build/xtc_revb_wide/final.v"
+	"$(MAKE) --no-print-directory REVISION=WIDE check-equivalence EQUIVALENCE_NETLIST=build/xtc_revb_wide/final.v" \
+	"$(MAKE) --no-print-directory REVISION=WIDE base-check"
 CI_STEPS_AFTER = \
-	"$(MAKE) --no-print-directory check-pins" \
-	"$(MAKE) --no-print-directory check-pins PINS_REFERENCE=build/xtc_metal/final.def PINS_REVISION=build/xtc_revb_metal/final.def"
+	"$(MAKE) --no-print-directory check-pins"
 
 define ci_steps
 passed=0; failed=0; \
@@ -542,14 +456,6 @@ FORCE:
 
 # Hand-off views
 include flow/handoff.mk
-
-# Hand-off views of metal revision 1 of both revisions, each in its metal
-# build folder's handoff/
-handoff-metal:
-	@status=0; \
-	$(MAKE) --no-print-directory REVISION=A handoff-views BUILD=build/xtc_metal SIGNOFF_CONFIG=signoff/xtc_metal.toml || status=1; \
-	$(MAKE) --no-print-directory REVISION=B handoff-views BUILD=build/xtc_revb_metal SIGNOFF_CONFIG=signoff/xtc_revb_metal.toml || status=1; \
-	exit $$status
 
 # Pin tables of the integration notes, generated with the hand-off views
 pin-tables: handoff

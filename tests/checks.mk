@@ -43,7 +43,7 @@ EQUIVALENCE_LIBERTY ?= $(foreach flavour,LVT RVT SLVT,\
 
 .PHONY: checks check-four-state check-latency check-scan check-equivalence check-pins check-pins-fast check-pins-fast-selftest check-design-file check-design-file-selftest check-design-file-wide check-design-file-wide-selftest check-pins-wide check-floorplan-wide-selftest check-spares-wide-selftest \
 	measure-selftest
-.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest \
+.PHONY: check-selftests check-four-state-selftest check-latency-selftest check-scan-selftest check-spares-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest
 
 # The derivative's latency check counts from the line buffer's fetch.
@@ -51,7 +51,7 @@ checks: check-four-state $(if $(filter wide,$(FLOW_GRADE)),check-wide-latency,ch
 
 check-selftests: check-four-state-selftest check-latency-selftest check-scan-selftest \
 	check-equivalence-selftest check-pins-selftest report-cells-selftest \
-	check-spares-selftest check-spares-metal-selftest check-masks-selftest check-base-selftest check-metal-selftest
+	check-spares-selftest check-release-def-selftest
 
 # Patched copy of the RTL: patch, folder
 define patched_rtl
@@ -325,37 +325,28 @@ check-equivalence:
 	@$(call equivalence_check,$(CHECK_RTL),$(EQUIVALENCE_NETLIST),$(CHECKS)/equivalence)
 
 # The planted ID is checked against the synthesized netlist of rtl/.
-check-equivalence-selftest: EQUIVALENCE_HINTS = $(wildcard $(SYNTH_BUILD)/synth_function/stages)
 check-equivalence-selftest:
 	@$(call patched_rtl,tests/cases/equivalence_block_id.patch,$(CHECKS)/selftest/equivalence)
-	@{ $(call equivalence_check,$(CHECKS)/selftest/equivalence/rtl/*.sv,$(FUNCTION_NETLIST),$(CHECKS)/selftest/equivalence); } \
+	@{ $(call equivalence_check,$(CHECKS)/selftest/equivalence/rtl/*.sv,$(NETLIST),$(CHECKS)/selftest/equivalence); } \
 	  > $(CHECKS)/selftest/equivalence/check.log 2>&1; \
 	  sh tests/expect_failure.sh check-equivalence 'not equivalent' $$? $(CHECKS)/selftest/equivalence/check.log
 
 # Spare-cell check on planted cases, one fault each; the first line of a
-# case names the item that must fail. A database case (.tcl) edits a copy of
-# the layout; a report case (.sed) edits a copy of the metal stage's report.
-# Words: label, results folder, layout, metal stage's report (none for a
-# base), cases.
+# case names the item that must fail, and the case edits a copy of the
+# layout. Words: label, results folder, layout, cases.
 define spares_selftest
 rm -rf $(2) && mkdir -p $(2); \
 status=0; \
-for case in $(5); do \
-    name=$$(basename $$case | sed 's/\.[a-z]*$$//'); item=$$(sed -n 's/^# expect: //p' $$case); \
+for case in $(4); do \
+    name=$$(basename $$case .tcl); item=$$(sed -n 's/^# expect: //p' $$case); \
     [ -n "$$item" ] || { echo "FAIL selftest $(1): $$case names no item"; status=1; continue; }; \
-    database=$(3); report=$(4); \
-    case $$case in \
-    *.sed) report=$(2)/$$name.txt; sed -f $$case $(4) > $$report; \
-           ! cmp -s $$report $(4) || { echo "FAIL selftest $(1) $$name: the case changed nothing"; status=1; continue; } ;; \
-    *) database=$(2)/$$name.odb; \
-       CHECK_DATABASE=$(3) CHECK_CASE=$$case CHECK_COPY=$$database \
-         $(call run_layout,tests/plant_case.tcl,$(2)/$$name.plant.log) ;; \
-    esac; \
-    if [ "$$report" = none ]; then unset CHECK_TAKEN; else export CHECK_TAKEN=$$report; fi; \
+    database=$(2)/$$name.odb; \
+    CHECK_DATABASE=$(3) CHECK_CASE=$$case CHECK_COPY=$$database \
+      $(call run_layout,tests/plant_case.tcl,$(2)/$$name.plant.log); \
     CHECK_DB=$$database $(call run_layout,scripts/check_spares.tcl,$(2)/$$name.log); \
     result=$$?; grep -E '^(PASS|FAIL)' $(2)/$$name.log > $(2)/$$name.items; \
     sh tests/expect_failure.sh "$(1) $$name" "$$item" $$result $(2)/$$name.items || status=1; \
-    rm -f $(2)/$$name.odb; \
+    rm -f $$database; \
 done; exit $$status
 endef
 
@@ -363,7 +354,7 @@ SPARES_CASES = $(sort $(wildcard tests/cases/spares_*.tcl))
 
 # On the base's final layout
 check-spares-selftest:
-	@$(call spares_selftest,check-spares,$(CHECKS)/selftest/spares,$(BUILD)/final.odb,none,$(SPARES_CASES))
+	@$(call spares_selftest,check-spares,$(CHECKS)/selftest/spares,$(BUILD)/final.odb,$(SPARES_CASES))
 
 # The derivative's floorplan and spare checks, each on a copy of its layout
 # with one planted fault (tests/cases/wide_floorplan_*.tcl on the placed
@@ -386,49 +377,10 @@ check-floorplan-wide-selftest:
 	done; exit $$status
 
 check-spares-wide-selftest:
-	@$(call spares_selftest,check-spares-wide,$(CHECKS)/selftest/spares_wide,$(BUILD)/final.odb,none,$(WIDE_SPARES_CASES))
+	@$(call spares_selftest,check-spares-wide,$(CHECKS)/selftest/spares_wide,$(BUILD)/final.odb,$(WIDE_SPARES_CASES))
 
-# On the metal revision: the database cases of the base, and the report
-# cases (tests/cases/spares_metal_*.sed)
-SPARES_METAL_CASES = $(sort $(wildcard tests/cases/spares_metal_*.sed))
-SPARES_METAL_DB = $(METAL_BUILD)/final.odb
-SPARES_METAL_REPORT = $(METAL_BUILD)/reports/metal_eco.txt
-
-check-spares-metal-selftest: $(SPARES_METAL_DB)
-	@$(call spares_selftest,check-spares-metal,$(CHECKS)/selftest/spares_metal,$(SPARES_METAL_DB),$(SPARES_METAL_REPORT),$(SPARES_CASES) $(SPARES_METAL_CASES))
-
-# Changed nets and masks on copies of the metal revision's final DEF, one
-# planted change each (tests/cases/masks_*.sed)
-MASKS_SELFTEST = $(CHECKS)/selftest/masks
-MASKS_CASES = $(sort $(wildcard tests/cases/masks_*.sed))
-
-check-masks-selftest: $(SPARES_METAL_DB)
-	@rm -rf $(MASKS_SELFTEST) && mkdir -p $(MASKS_SELFTEST); \
-	status=0; \
-	for case in $(MASKS_CASES); do \
-	    name=$$(basename $$case .sed); item=$$(sed -n 's/^# expect: //p' $$case); \
-	    [ -n "$$item" ] || { echo "FAIL selftest check-masks: $$case names no item"; status=1; continue; }; \
-	    sed -f $$case $(METAL_BUILD)/final.def > $(MASKS_SELFTEST)/final.def; \
-	    ! cmp -s $(MASKS_SELFTEST)/final.def $(METAL_BUILD)/final.def || { echo "FAIL selftest check-masks $$name: the case changed nothing"; status=1; continue; }; \
-	    python3 scripts/changed_masks.py $(BUILD)/final.def $(MASKS_SELFTEST)/final.def --touched $(SPARES_METAL_REPORT) \
-	      --masks $(METAL_MASKS) > $(MASKS_SELFTEST)/$$name.log 2>&1; \
-	    result=$$?; grep -E '^(PASS|FAIL)' $(MASKS_SELFTEST)/$$name.log > $(MASKS_SELFTEST)/$$name.items; \
-	    sh tests/expect_failure.sh "check-masks $$name" "$$item" $$result $(MASKS_SELFTEST)/$$name.items || status=1; \
-	done; rm -f $(MASKS_SELFTEST)/final.def; exit $$status
-
-# Base-layer checksum of a copy of the final DEF with one fill cell flipped
+# The whole-DEF checksum on a copy of the final DEF with one fill cell flipped
 BASE_SELFTEST = $(CHECKS)/selftest/base_layers
-
-check-base-selftest:
-	@rm -rf $(BASE_SELFTEST) && mkdir -p $(BASE_SELFTEST)
-	@sed -f tests/cases/base_layers_fill_flipped.sed $(BUILD)/final.def > $(BASE_SELFTEST)/final.def
-	@! cmp -s $(BUILD)/final.def $(BASE_SELFTEST)/final.def || { echo "FAIL selftest base-layers: the case changed nothing"; exit 1; }
-	@python3 scripts/base_layers.py check $(BASE_SELFTEST)/final.def $(BASE_LAYERS_RECORD) $(notdir $(BUILD)) > $(BASE_SELFTEST)/check.log 2>&1; \
-	  sh tests/expect_failure.sh base-layers 'not .*recorded' $$? $(BASE_SELFTEST)/check.log
-	@rm -f $(BASE_SELFTEST)/final.def
-
-# The grade's whole-DEF checksum on a copy of its final DEF with one fill cell
-# flipped
 .PHONY: check-release-def-selftest
 check-release-def-selftest:
 	@rm -rf $(BASE_SELFTEST) && mkdir -p $(BASE_SELFTEST)
@@ -437,14 +389,3 @@ check-release-def-selftest:
 	@python3 scripts/base_layers.py check-file $(BASE_SELFTEST)/final.def $(RELEASE_DEF_RECORD) $(notdir $(BUILD)) > $(BASE_SELFTEST)/check.log 2>&1; \
 	  sh tests/expect_failure.sh release-def 'not .*recorded' $$? $(BASE_SELFTEST)/check.log
 	@rm -f $(BASE_SELFTEST)/final.def
-
-# Metal ECO with a patch that asks for more inverters than the islands in
-# reach hold, into a scratch build folder
-METAL_SELFTEST = $(CHECKS)/selftest/metal
-
-check-metal-selftest:
-	@rm -rf $(METAL_SELFTEST) && mkdir -p $(METAL_SELFTEST)
-	@BUILD=$(METAL_SELFTEST) BASE_BUILD=$(BUILD) ECO_PATCH=tests/cases/metal_patch_unreachable.txt \
-	  $(call run_layout,flow/metal_eco.tcl,$(METAL_SELFTEST)/metal_eco.log); \
-	  result=$$?; grep -E '^(PASS|FAIL)' $(METAL_SELFTEST)/metal_eco.log > $(METAL_SELFTEST)/verdict.log; \
-	  sh tests/expect_failure.sh metal-eco 'no free inv spare within' $$result $(METAL_SELFTEST)/verdict.log
