@@ -96,7 +96,8 @@ APB3 with 32-bit data. Every transfer has a setup and an access phase, and the
 access phase lasts until ``apb_pready`` is high. Register state lives in the
 core domain, so every access is carried to the core and answered from there.
 An access takes 5 APB cycles (setup and four access cycles) with ``clk`` at
-its full rate. A KERNEL_WRITE takes longer while it waits for its slot.
+its full rate. A KERNEL_WRITE is answered five cycles after its slot, so it
+can take one APB cycle more, and longer while it waits for its slot.
 
 ``apb_pslverr`` is high with ``apb_pready`` when:
 
