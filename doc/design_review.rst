@@ -14,7 +14,8 @@ the review of the plan for spare cells and the metal-only change, rows
 39 to 43 by the review of the plan for the 1.55 GHz grade in revision B's
 outline, rows 44 to 47 by the review of the grade's power and area
 recovery, and rows 48 to 52 by the review of the plan for the derivative
-with wide line-buffer SRAMs.
+with wide line-buffer SRAMs. Rows 53 and 54 were found by driving the ports
+of release 1.6's levels.
 
 The Status column says whether the covering test or run exists and passes at
 the commit that the README names. The bench runs are those of the sign-off
@@ -608,10 +609,11 @@ runs are recorded in runs/.
      - medium
      - Shared scripts take the derivative's switch, and the released
        builds are proved unchanged by checksum.
-     - ``make base-check`` of both bases, both metal revisions and the
-       grade (release 1.5's whole final DEF) in CI.
-     - passes in the working checkout (runs/2026-12-24-release-1.6.rst);
-       CI on every commit
+     - ``make base-check`` of every level's whole final DEF against the
+       checksum of its last release, in CI. Until release 1.6 it held both
+       bases and metal revisions to release 1.2's base layers.
+     - passes: all four levels against release 1.7's checksums
+       (runs/2026-12-25-release-1.7.rst); CI on every commit
 
    * - 52
      - The plan's CI budget was relaxed to about 40 minutes where the
@@ -624,3 +626,33 @@ runs are recorded in runs/.
        derivative's, 19 min 57 s; CI of the release commit itself failed
        one step, since mended (runs/2026-12-24-release-1.6.rst)
 
+   * - 53
+     - A line whose bank the read side still owes has its first two pixels
+       taken by the pin register and the skid buffer, and is started only
+       when the bank frees, with the settings and counters of that later
+       cycle. With COLUMNS written during the wait the line is counted with
+       the new C and every later line is misframed, and a framing error on
+       pixel 0 or 1 shows only after the wait.
+     - high
+     - The input unit counts columns and views as pixels are accepted and
+       drops ``pix_in_ready`` after a line's last pixel while the next
+       line's bank is owed, so no pixel of a waiting line is taken. The skid
+       buffer goes (plan, *Read side*).
+     - Bench run ``test=framing``: a line that waits while COLUMNS and the
+       phase registers are written, eol on pixel 0 and on pixel 1.
+     - passes; fails on the RTL before the fix
+
+   * - 54
+     - A KERNEL_WRITE is answered when the read side gives its slot, four
+       edges before the lane writes the kernel SRAM. A core reset in between
+       drops the commit, yet the access can end without PSLVERR, and the
+       kernel SRAM keeps its old entry over the reset.
+     - high
+     - The register unit answers in the cycle of the SRAM write, following
+       the commit through four registers that the core reset clears at the
+       same edges as the commit's stages (plan, *Kernel writes*).
+     - Bench runs ``test=reset_core``, ``test=reset_min`` and
+       ``test=reset_commit``: a core reset swept over every ``clk`` edge of
+       a KERNEL_WRITE to the quarter in use, the line after each reset
+       checked.
+     - passes; ``reset_commit`` fails on the RTL before the fix
