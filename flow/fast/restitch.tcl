@@ -12,6 +12,9 @@
 # by place, not by latency.
 set restitch_tolerance 3.0
 
+# Flops within this of the mean latency may end a chain (below).
+set restitch_end_band 5.0
+
 set restitch_chains 16
 set restitch_dbu [$block getDbUnitsPerMicron]
 
@@ -294,6 +297,51 @@ proc restitch_order {flops start} {
     return [concat [lreplace $order $index $index] [list $last]]
 }
 
+# Chain end
+# The last flop drives scan_out, so its clock counts in the port skew, and
+# latest first would leave the chain's earliest flop there (36 ps before the
+# ports' mean on the grade's release 1.7 tree, against a limit of 32 ps). The
+# flop nearest the chain's port among those within the band of the chain's
+# mean latency therefore moves to the end, or the one nearest the mean if
+# none is.
+# Synchronizer stages stay where the order put them. Only the hop into the
+# moved flop rises, by about the early flop's distance from the mean, and the
+# hold repair after the tree covers it.
+proc end_near_mean {order end} {
+    global latency_of restitch_end_band
+    set sum 0.0
+    foreach flop $order {
+        set sum [expr {$sum + $latency_of($flop)}]
+    }
+    set mean_latency [expr {$sum / [llength $order]}]
+    set fixed {}
+    foreach flop $order {
+        if {[string match *first_stage* [$flop getName]]} {
+            lappend fixed $flop [second_stage $flop]
+        }
+    }
+    set best ""
+    set best_key {}
+    foreach flop $order {
+        if {[lsearch -exact $fixed $flop] >= 0} {
+            continue
+        }
+        set offset [expr {abs($latency_of($flop) - $mean_latency)}]
+        set key [list [expr {$offset > $restitch_end_band}] \
+            [expr {$offset > $restitch_end_band ? $offset : [distance [centre $flop] $end]}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $flop
+            set best_key $key
+        }
+    }
+    if {$best eq ""} {
+        error "a chain of synchronizer stages only"
+    }
+    set place [lsearch -exact $order $best]
+    return [concat [lreplace $order $place $place] [list $best]]
+}
+
 # The flop that a synchronizer's first stage feeds through repeaters
 proc second_stage {flop} {
     set nets [list [[$flop findITerm QN] getNet]]
@@ -340,7 +388,7 @@ dict for {chain flops} $chain_flops {
     set sink [dict get $chain_sink $chain]
     set start [location [net_driver $source]]
     set end [location $sink]
-    set order [restitch_order $flops $start]
+    set order [end_near_mean [restitch_order $flops $start] $end]
     if {[lsort $order] ne [lsort $flops]} {
         error "chain $chain: the new order lost or gained flops"
     }
