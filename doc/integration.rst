@@ -6,7 +6,7 @@ eye-tracking processor (north) and the frame-buffer controller (south). The
 block comes in two revisions from one netlist. Revision A fits the current
 chip floorplan. Revision B fits the next one, in which the frame-buffer
 controller takes a strip along this block's south edge. Ports and registers
-are described in *Savusavu-XTC interface*. Figures come from the release 1.3
+are described in *Savusavu-XTC interface*. Figures come from the release 1.7
 sign-off and hand-off runs that the README names.
 
 Outline
@@ -94,8 +94,8 @@ period, so the chip needs no constraint between them.
 ==================================  ===========  ===========
 Mean insertion delay at SS          Revision A   Revision B
 ==================================  ===========  ===========
-``clk``                             271 ps       239 ps
-``apb_clk``                         91 ps        69 ps
+``clk``                             252 ps       265 ps
+``apb_clk``                         69 ps        68 ps
 ==================================  ===========  ===========
 
 Resets
@@ -121,8 +121,8 @@ share of the drop, and the chip's own share must be added to it.
 ========================  ===================  ===================
 Figure (typical corner)   Revision A           Revision B
 ========================  ===================  ===================
-power on the workload     227.2 mW             227.2 mW
-static drop, worst rail   1.20% (8.4 mV)       1.41% (9.8 mV)
+power on the workload     227.7 mW             227.2 mW
+static drop, worst rail   1.59% (11.1 mV)      1.35% (9.5 mV)
 ========================  ===================  ===================
 
 Of the power, 194.4 mW is the SRAMs'. That is their Liberty power on the
@@ -153,10 +153,8 @@ this protocol.
 Hand-off views
 --------------
 
-``make handoff-metal`` writes the views of both revisions of release 1.3
-into ``build/xtc_metal/handoff`` and ``build/xtc_revb_metal/handoff``, and
-reads each back (``make handoff`` does the same for the base layouts of
-release 1.2).
+``make handoff`` writes the views of both revisions into
+``build/xtc/handoff`` and ``build/xtc_revb/handoff``, and reads each back.
 
 ======================  ==================================================
 View                    Contents
@@ -198,10 +196,10 @@ in each model must be at most the period of the model's mode.
 ====================================  ===========  ===========
 Minimum period in the models          Revision A   Revision B
 ====================================  ===========  ===========
-``clk`` at SS                         660.6 ps     673.5 ps
-``clk`` at FF                         459.5 ps     458.5 ps
-``apb_clk`` at SS                     455.2 ps     452.7 ps
-``apb_clk`` at FF                     229.3 ps     234.6 ps
+``clk`` at SS                         659.3 ps     674.3 ps
+``clk`` at FF                         458.9 ps     458.6 ps
+``apb_clk`` at SS                     515.9 ps     481.8 ps
+``apb_clk`` at FF                     261.4 ps     246.6 ps
 ====================================  ===========  ===========
 
 The shift models give the same figures as the functional ones.
@@ -209,37 +207,23 @@ The shift models give the same figures as the functional ones.
 Releases and metal revisions
 ----------------------------
 
-Release 1.2 added 24 islands of spare cells to the base layers, so its base
-layers differ from release 1.1's. Its ports, pins, outline and function are
-release 1.1's. Release 1.3 is metal revision 1 on release 1.2's base layers.
-It changes the function as *Savusavu-XTC interface* describes: ID reads
+Release 1.3 was metal revision 1 on release 1.2's base layers: ID reads
 0x58544302, whose low byte counts the metal revisions, and STATUS gains
-INPUT_STALL in bit 1. The ports, pins, outline, timing budgets and power pins
-stay as they are.
-
-=======================  ===================================================
-Item                     Metal revision 1
-=======================  ===================================================
-ID                       0x58544302
-base layers              release 1.2's, equal by checksum
-changed masks            M1 to M5 and V1 to V4
-unchanged masks          every base layer, M6, M7, V5 and V6
-views                    ``build/xtc_metal/handoff`` and
-                         ``build/xtc_revb_metal/handoff`` (``make
-                         handoff-metal``)
-=======================  ===================================================
-
-The LEF of a metal revision is that of its base, since the abstract depends
-on the outline, the pins and the obstructions alone. The Liberty views,
-netlist, SPEF and GDS change with the revision and must be taken together.
-Of the 24 islands, the spare cells that metal revision 1 leaves free are
-listed in its run record.
+INPUT_STALL in bit 1. Release 1.7 lays both revisions out anew from that
+function with two repairs (*Savusavu-XTC interface*, Pixel streams and
+Kernel writes): ``pix_in_ready`` is low before the first pixel of a line
+whose bank the read side still owes, and a KERNEL_WRITE ends without PSLVERR
+only once its entry is in the kernel SRAM. The ports, pins, outline, timing
+budgets and power pins stay as they are, but every layer of both revisions
+changes, so no view of an earlier release may be mixed with release 1.7's.
+ID still reads 0x58544302, so a host cannot tell release 1.7 from release
+1.3 by ID. A KERNEL_WRITE can take one APB cycle more than before.
 
 Speed grade xtc_revb_fast
 -------------------------
 
 ``xtc_revb_fast`` is a faster grade for revision B's place in the chip. It
-has the function of release 1.3, synthesized and laid out anew for ``clk``
+has the function of ``rtl/``, synthesized and laid out anew for ``clk``
 at 1.55 GHz, a period of 645.1 ps at SS (0.63 V, 100 C). ``apb_clk`` stays
 at 10 ns and the shift mode at the tester's 10 ns. The port budgets keep
 their values in ps, and the 40% of the scan ports in functional mode comes
@@ -269,11 +253,12 @@ model must be at most 645.1 ps. The insertion delays, minimum periods and
 power figures in these notes are those of the two revisions only.
 
 From release 1.5 the grade's clock tree is a new one: the mean insertion
-delay of ``clk`` at the registers is about 278 ps at SS (release 1.4: about
-303 ps), its SRAMs are clocked ahead of the registers that write them, and
+delay of ``clk`` at the registers is about 294 ps at SS in release 1.7
+(release 1.5: about 278 ps, release 1.4: about 303 ps), its SRAMs are
+clocked ahead of the registers that write them, and
 its hold repairs keep 2.5 ps beyond the 8 ps of uncertainty rather than
-8 ps. A chip that balanced its tree to release 1.4's grade must take the
-insertion delay from release 1.5's Liberty views, and leave for the
+8 ps. A chip that balanced its tree to an earlier release's grade must take the
+insertion delay from release 1.7's Liberty views, and leave for the
 block's hold the margin that flat timing needs.
 
 Derivative xtc_revb_wide
@@ -282,7 +267,7 @@ Derivative xtc_revb_wide
 ``xtc_revb_wide`` is a derivative for revision B's place in the chip built
 from one fakeram7_256x256 per line-buffer bank: 6 line-buffer SRAMs and the
 12 kernel-store 256x64s, 18 in all. Its function at every port and register
-is release 1.3's, and ``clk`` runs at the released 677.9 ps at SS with the
+is that of ``rtl/``, and ``clk`` runs at the released 677.9 ps at SS with the
 released port budgets. Each output line leaves four cycles later than in
 the released design, counted from the line's last input pixel (the
 interface description, Pixel streams). Throughput and the latency from the
@@ -296,8 +281,8 @@ must be taken together. ``make handoff-wide`` writes them into
 ``build/xtc_revb_wide/handoff`` under the revisions' file names, from its
 own constraints (``constraints/xtc_revb_wide_func.sdc`` and
 ``constraints/xtc_revb_wide_shift.sdc``). The minimum period of ``clk`` in
-its functional SS model is 664.2 ps. Its mean insertion delay of ``clk`` at
-the registers is about 283 ps at SS, and its hold repairs keep 2.5 ps beyond
+its functional SS model is 660.9 ps. Its mean insertion delay of ``clk`` at
+the registers is about 293 ps at SS, and its hold repairs keep 2.5 ps beyond
 the 8 ps of uncertainty, as the grade's do. The static IR figures count
 10 mW for each 256x256 and 3 mW for each 256x64, 96 mW in all as for the
 revisions.
