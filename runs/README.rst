@@ -589,3 +589,73 @@ file named in the last column.
      -
      -
      - 2026-12-24-release-1.6.rst
+   * - rel17-grade-1
+     - 2
+     - grade, first build on the repaired RTL: stopped at the gate after
+       the repair before the tree, SLVT 33.0% against 32%
+     - +42.0 ps (placed, after repair)
+     - 0
+     - +16.2 ps (placed)
+     - -
+     - -
+     - 104,513
+     - -
+     - 2026-12-25-release-1.7.rst
+   * - rel17-grade-2
+     - 2
+     - grade with SLVT kept out of that repair: route and ECO, whole
+       sign-off; SIGNOFF FAIL on port skew (35.9 ps against 32.3 ps, two
+       chain ends)
+     - +15.8 ps (flow)
+     - 0
+     - +7.4 ps (flow)
+     - 0
+     - 0
+     - 104,903
+     - -
+     - 2026-12-25-release-1.7.rst
+   * - release-1.7-a
+     - 2
+     - revision A, working checkout, SIGNOFF PASS (28) with --record
+     - +18.7 ps
+     - 0
+     - +7.8 ps (sign-off FF)
+     - 0
+     - 0
+     - 104,040 placed
+     - 17,241 (cells)
+     - 2026-12-25-release-1.7.rst
+   * - release-1.7-b
+     - 2
+     - revision B, working checkout, SIGNOFF PASS (29) with --record
+     - +3.6 ps
+     - 0
+     - +8.9 ps (sign-off FF)
+     - 0
+     - 0
+     - 102,307 placed
+     - 17,043 (cells)
+     - 2026-12-25-release-1.7.rst
+   * - release-1.7-grade
+     - 2
+     - grade, chains ending near their mean latency, SIGNOFF PASS (29)
+       with --record
+     - +17.3 ps
+     - 0
+     - +6.9 ps (sign-off FF)
+     - 0
+     - 0
+     - 104,738 placed
+     - 17,890 (cells)
+     - 2026-12-25-release-1.7.rst
+   * - release-1.7-wide
+     - 2
+     - derivative, same restitch, SIGNOFF PASS (29) with --record
+     - +17.0 ps
+     - 0
+     - +7.7 ps (sign-off FF)
+     - 0
+     - 0
+     - 105,640 placed
+     - 18,118 (cells)
+     - 2026-12-25-release-1.7.rst
