@@ -151,10 +151,25 @@ SLVT share, flow, 1.7               22.5%            15.3%            8.8%      
 Not run
 -------
 
+CI
+--
+
+``.ci/run`` on a clean clone of b8c582e with an empty HOME passed every
+step in 18 min 30 s (14 GB in ``build/`` at the end). It built all four
+levels from synthesis, and ``make base-check`` found each final DEF equal
+to the checksum that ``eco/release_defs.txt`` records from the working
+checkout:
+
+.. code-block:: text
+
+   PASS release-def: build/xtc/final.def matches xtc's recorded final DEF e9e66c8c...
+   PASS release-def: build/xtc_revb/final.def matches xtc_revb's recorded final DEF f7ede527...
+   PASS release-def: build/xtc_revb_fast/final.def matches xtc_revb_fast's recorded final DEF fa73f037...
+   PASS release-def: build/xtc_revb_wide/final.def matches xtc_revb_wide's recorded final DEF 99a7f507...
+   ci: 43 passed, 0 failed
+
 No sign-off with the release bars (``--release``) from a clean checkout was
-made for release 1.7, for lack of time after the grade's second build. CI
-on a clean clone rebuilds every level and compares each final DEF with its
-checksum (below). The timer correlation, ``make measure`` (hold buffers by
+made at the release commit before these records. The timer correlation, ``make measure`` (hold buffers by
 class, power by group) and the clock-group study of the derivative's SRAM
 leads were not run again on the new layouts; the README's figures on gated
 branches and SRAM leads come from the flow's clock-group reports of these

@@ -659,3 +659,15 @@ file named in the last column.
      - 105,640 placed
      - 18,118 (cells)
      - 2026-12-25-release-1.7.rst
+   * - ci-release-1.7
+     - 2
+     - CI of b8c582e on a clean clone: 43 passed, 0 failed, 18 min 30 s,
+       14 GB in build/; every final DEF equal to its recorded checksum
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-25-release-1.7.rst
