@@ -168,8 +168,25 @@ checkout:
    PASS release-def: build/xtc_revb_wide/final.def matches xtc_revb_wide's recorded final DEF 99a7f507...
    ci: 43 passed, 0 failed
 
-No sign-off with the release bars (``--release``) from a clean checkout was
-made at the release commit before these records. The timer correlation, ``make measure`` (hold buffers by
+Release run
+-----------
+
+In the same clean clone of b8c582e, after CI, each level's whole sign-off ran
+with the release bars, one at a time, on the layouts that CI had built
+(17, 19, 16 and 18 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS xtc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xtc_revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xtc_revb_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xtc_revb_wide: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check passed 16 of 16 in each, so the clone's figures lie within
+its bounds of those that the working checkout recorded. The lock check is not applicable in a
+clone; ``signoff lock`` passes in the working checkout. The own checks of
+the release are CI's on the same clone; the hand-off views were built and
+read back in the working checkout only. The timer correlation, ``make measure`` (hold buffers by
 class, power by group) and the clock-group study of the derivative's SRAM
 leads were not run again on the new layouts; the README's figures on gated
 branches and SRAM leads come from the flow's clock-group reports of these

@@ -671,3 +671,15 @@ file named in the last column.
      -
      -
      - 2026-12-25-release-1.7.rst
+   * - release-1.7
+     - 2
+     - all four levels, clean clone of b8c582e after CI, SIGNOFF PASS with
+       release bars: xtc 28, xtc_revb 29, xtc_revb_fast 29, xtc_revb_wide 29
+     - as the working checkout's
+     - 0
+     - as the working checkout's
+     - 0
+     - 0
+     -
+     -
+     - 2026-12-25-release-1.7.rst
