@@ -662,7 +662,8 @@ file named in the last column.
    * - ci-release-1.7
      - 2
      - CI of b8c582e on a clean clone: 43 passed, 0 failed, 18 min 30 s,
-       14 GB in build/; every final DEF equal to its recorded checksum
+       14 GB in build/; every final DEF equal to its recorded checksum; CI
+       of b4b730e (records only since): 43 passed, 19 min 28 s
      -
      -
      -
